@@ -126,6 +126,7 @@ include mk/scan.mk
 include mk/flat.mk
 include mk/targets.mk
 include mk/signoff.mk
+include mk/reset_probe.mk
 
 # Model, cases and sign-off of the function
 SIGNOFF ?= signoff
@@ -150,7 +151,8 @@ early-part: part-place
 
 # Continuous integration: the function at both levels, the partition through placement with its checks, and the
 # constraints of both levels
-ci: model-test cases-check fourstate fourstate-bad function-slice function-part part-ci part-check-bad early-part \
+ci: model-test cases-check fourstate fourstate-bad reset-probe reset-probe-bad function-slice function-part part-ci \
+	part-check-bad early-part \
 	early-slice
 
 # The top's constraints, early, on its synthesized netlist over the placed partition's views

@@ -63,9 +63,11 @@
       "+test=wthresh",
       "+test=cfg_reset",
       "+test=core_reset",
-      "+test=link_errors",
+      "+test=link_errors +then=short_tag",
       "+test=edges",
-      "+test=packets"
+      "+test=packets",
+      "+test=reset_phase",
+      "+test=split_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -117,6 +117,62 @@ specification. The status column is filled in as the covering runs pass.
      - first-synthesis cell counts, and placed timing of the row-scale stages
      - closed: 3,780 cells for both multipliers, and the partition placed with WNS 0 at SS
 
+Second review
+-------------
+
+A second reading of the plan against the requirements found three more cases.
+Each has a directed run on the bench, run on the design before and after the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11
+     - The reset synchronizers assert asynchronously, and their outputs gated
+       pops, pushes and ``cfg_in_ready`` directly. An assertion inside a
+       flop's setup window could leave a FIFO pointer half stepped, or let the
+       LMMSE block see a handshake that the FIFO did not take.
+     - high
+     - Each synchronizer is followed by two plain flops of its clock, and only
+       their output gates resets, pops, pushes and ready. The minimum reset
+       grows to four ``cfg_clk`` cycles.
+     - ``+test=reset_phase``: resets at many phases of both clocks in
+       traffic, with assertions that the handshakes and the FIFO pointers
+       change only at their own clock edges
+     - RESULT_R11
+   * - R12
+     - A tag pushed at every start beat leaves the queue one entry ahead after
+       a short vector, so every later vector reads the wrong weights and
+       carries the wrong tag. Pushing at the start beat also shortens the time
+       an entry survives.
+     - high
+     - Already so in the design: a start beat writes the entry at the write
+       pointer, and only a completed vector advances it, so a short vector's
+       tag is overwritten. The egress reads the tag once, with user 0.
+     - ``+test=short_tag``: a complete, a ten-beat and a complete vector,
+       then back-to-back vectors, with weights that differ by tag
+     - RESULT_R12
+   * - R13
+     - A core reset between the low and high packets of a weight word clears
+       the staged low half, and the high half that follows writes a mixed word
+       into the loading bank without any error.
+     - high
+     - The decoder keeps a staged flag for each user, set by a weight low and
+       cleared by a core reset. A weight high without it writes nothing and
+       is counted in status register 0x08. The loading bank must be rewritten
+       after a core reset.
+     - ``+test=split_write``: a core reset and a config reset between the
+       halves, a high without a low, interleaved users, one low for several
+       highs
+     - RESULT_R13
+
 Noted, not faults
 -----------------
 

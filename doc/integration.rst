@@ -11,7 +11,7 @@ the sizes below in Tolentino-BEQ slice specification, Floorplan.
 Outline and edges
 -----------------
 
-The outline is 335.232 x 339.930 um (113,955 um\ :sup:`2`), with the origin
+The outline is 335.340 x 339.930 um (113,992 um\ :sup:`2`), with the origin
 at the south-west corner. The spine band runs from y = 162.270 to
 y = 177.660 um, between the north and south rows of partitions, and every
 signal pin lies on the west or east edge inside it, on M4 and M6. The outline
@@ -145,8 +145,8 @@ a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF in every mode. Minimum delays are
      -
 
 Every link port is registered inside the slice. ``cfg_in_ready`` and
-``cfg_rsp_valid`` are also gated by the reset synchronizers, so that they fall
-at once when a reset asserts. The reset ports are asynchronous and go to
+``cfg_rsp_valid`` are also gated by the held resets, which change only at a
+``cfg_clk`` edge. The reset ports are asynchronous and go to
 synchronizers, and ``scan_en`` and ``test_mode`` are static in each mode, so
 for them the default budget only bounds the wiring.
 
@@ -165,18 +165,22 @@ Resets.
    * - Item
      - Rule
    * - Reset length
-     - each reset low for at least three ``cfg_clk`` cycles, with both clocks
+     - each reset low for at least four ``cfg_clk`` cycles, with both clocks
        running
    * - Beats after a core reset
-     - dropped while ``core_rst_n`` is low and at the first three
-       ``core_clk`` edges after release
+     - dropped from the second or third ``core_clk`` edge after the fall,
+       while ``core_rst_n`` is low, and at the first four ``core_clk`` edges
+       after release
    * - First taken beat
-     - a start beat at the fourth ``core_clk`` edge after release begins a
+     - a start beat at the fifth ``core_clk`` edge after release begins a
        vector
    * - ``cfg_in_ready`` after either reset
-     - low from the fall of the reset port until after the second
-       ``cfg_clk`` edge after release, so a packet is taken at the third edge
-       at the earliest
+     - low from the second or third ``cfg_clk`` edge after the fall of the
+       reset port until after the fourth ``cfg_clk`` edge after release, so a
+       packet is taken at the fifth edge at the earliest
+   * - Weights after a core reset
+     - the loading bank is rewritten, both halves of every word that was in
+       progress, since a core reset discards the staged low halves
 
 Test mode and scan
 ------------------

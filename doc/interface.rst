@@ -14,8 +14,8 @@ Rising edges of ``core_clk`` are counted as edges. A signal is *sampled* at an
 edge and *launched* from an edge. Every data port of the slice is registered,
 so an output launched from edge n is sampled by the receiver at edge n+1. The
 exceptions are ``cfg_in_ready``, ``cfg_rsp_valid`` and ``cfg_rsp_data``, which
-leave a register through an AND gate with the reset synchronizers, so that
-they fall as soon as a reset asserts.
+leave registers through AND gates with the held resets. They still change only
+at an edge of ``cfg_clk``.
 
 All I and Q components are 8-bit two's complement. Byte ``i`` of a 64-bit bus
 is bits ``8i+7:8i``. Within a 16-bit complex value the low byte is I and the
@@ -259,7 +259,9 @@ are both high at an edge of ``cfg_clk``.
    * - 0x2
      - weight high
      - writes the word {data, staged low half} at the address of the user's
-       loading bank; data holds the weights of beams 4·beat+2 and 4·beat+3
+       loading bank; data holds the weights of beams 4·beat+2 and 4·beat+3.
+       If the user has no staged low half, nothing is written and the packet
+       is counted as an unpaired weight high
    * - 0x3
      - row scale
      - data[15:0] is written to the user's loading row-scale factor
@@ -288,7 +290,9 @@ a bank. A weight word has the layout of ``beam_data``: the weight for beam
 weight-low packet carries beam 4·beat in bits 15:0 and beam 4·beat+1 in bits
 31:16, and a weight-high packet beams 4·beat+2 and 4·beat+3 likewise. The
 staged half belongs to the user, so one weight-low packet may serve several
-weight-high packets.
+weight-high packets. A core reset discards every staged half, so the loading
+bank must be rewritten after a core reset, both halves of every word that was
+in progress.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -320,6 +324,8 @@ wrap around, and read as the value before any update in the same cycle.
    * - 0x07
      - active bank in bit 0 (0 after reset, toggled by every swap sent to the
        partitions)
+   * - 0x08
+     - unpaired weight-high packets (no staged low half for the user)
    * - others
      - reserved, read as 0
 
@@ -351,56 +357,71 @@ Which value a vector uses:
 - **Weights.** Writes go to the loading bank, which no vector reads. A write
   that executes before a swap lands in the bank that the swap makes active. A
   write that executes after it lands in the new loading bank.
-- **Weight high without a weight low.** The staged low half is whatever the
-  last weight-low packet for that user left, or zero after a core reset.
+- **Weight high without a weight low.** A weight-high packet pairs with the
+  low half that the last weight-low packet for the same user staged since the
+  last core reset. Without one it writes nothing and counts in register 0x08,
+  so a core reset between the two halves of a word never stores a mixed word.
 - **Status read and counter update.** The read returns the count before the
   update.
 
 Resets
 ------
 
-Either reset may assert at any time and must stay low for at least three
+Either reset may assert at any time and must stay low for at least four
 cycles of ``cfg_clk`` with both clocks running. Each reset port drives a
-synchronizer in both clock domains that asserts at once and releases after two
-edges of its own clock. The release edge numbers below assume the port rises
-between edges 0 and 1 of the clock concerned.
+synchronizer in both clock domains. The synchronizer asserts at once and
+releases after two edges of its own clock, and two plain registers of the same
+clock follow it, so that the logic sees the reset only at a clock edge. Edge 1
+below is the first edge of the clock concerned after the port changes. The
+logic enters reset from edge 2, or from edge 3 when the port falls within the
+setup window of edge 1. It leaves reset after edge 4 when the port rises, or
+after edge 5 when the port rises within the recovery window of edge 1. In test
+mode the port goes straight to the plain registers, so the logic enters and
+leaves reset two edges after the port changes.
 
 Core reset alone (``core_rst_n`` low)
   - Returns thresholds to 0, both row-scale factors of every user to 0x1000,
-    the active bank to 0, the staged halves and counters to 0, and empties the
-    ingress, the replay, the datapath and the egress. Vectors not yet fully
-    sent on the estimate port are lost. The weight banks keep their contents.
+    the active bank to 0, the counters to 0, discards the staged halves, and
+    empties the ingress, the replay, the datapath and the egress. Vectors not
+    yet fully sent on the estimate port are lost. The weight banks keep their
+    contents.
   - A swap or weight threshold that waits for its boundary is lost.
-  - Estimates already in the output stage may still be launched from the first
-    two edges of ``core_clk`` after ``core_rst_n`` falls. From the third edge
-    ``est_valid`` is low until a new vector has been taken.
-  - ``cfg_in_ready`` is low from the moment ``core_rst_n`` falls until after
-    the second edge of ``cfg_clk`` following its release. Packets already
-    taken stay queued and execute after the release. A presented response
+  - Estimates already in the output stage may still be launched from the
+    first three edges of ``core_clk`` after ``core_rst_n`` falls. From the
+    fourth edge ``est_valid`` is low until a new vector has been taken.
+  - ``cfg_in_ready`` falls at edge 2 or 3 of ``cfg_clk`` after ``core_rst_n``
+    falls, and stays low until after the fourth edge of ``cfg_clk`` following
+    its release. Packets taken before it falls, and all packets already
+    queued, stay queued and execute after the release. A presented response
     stays presented and is completed by the normal handshake.
-  - Beats are dropped while ``core_rst_n`` is low and at the first three edges
-    of ``core_clk`` after its release. A start beat at the fourth edge begins a
-    vector.
+  - Beats are dropped from edge 2 or 3 of ``core_clk`` after ``core_rst_n``
+    falls, while it is low, and at the first four edges after its release. A
+    start beat at the fifth edge begins a vector.
 
 Config reset alone (``cfg_rst_n`` low)
-  - Empties both config FIFOs: packets taken but not yet executed are
-    discarded, and ``cfg_rsp_valid`` falls at once with its response lost. A
-    packet that has already executed completes, including a swap or threshold
-    waiting for its boundary.
-  - Weights, thresholds, row-scale factors, counters and the datapath are not
-    touched, and estimates keep flowing.
-  - ``cfg_in_ready`` is low from the moment ``cfg_rst_n`` falls until after
-    the second edge of ``cfg_clk`` after its release, so a packet offered from
-    the first cycle after release is taken at the third edge.
+  - Empties both config FIFOs. ``cfg_in_ready`` and ``cfg_rsp_valid`` fall at
+    edge 2 or 3 of ``cfg_clk`` after ``cfg_rst_n`` falls, and the presented
+    response is lost. Packets taken before then and not yet executed are
+    discarded, except that the decoder may still execute those that reached
+    it before the core side of the FIFO saw the reset. A packet that has
+    already executed completes, including a swap or threshold waiting for its
+    boundary.
+  - Weights, thresholds, row-scale factors, staged halves, counters and the
+    datapath are not touched, and estimates keep flowing.
+  - ``cfg_in_ready`` stays low until after the fourth edge of ``cfg_clk``
+    after the release, so a packet offered from the first cycle after release
+    is taken at the fifth edge.
 
 No packet executes twice, and packets that execute do so in the order taken.
+No handshake output, FIFO pointer or pop changes between clock edges because
+of a reset.
 
 Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizers pass the reset ports straight
-through, and the weight banks are held disabled (neither read nor written). A
-weight-high packet that executes while ``test_mode`` is high writes nothing,
+to their two plain registers, and the weight banks are held disabled (neither
+read nor written). A weight-high packet that executes while ``test_mode`` is high writes nothing,
 and the word at its address keeps its value. The packet is not retried when
 ``test_mode`` falls, and other packets execute as in functional operation. The
 nine scan chains shift when ``scan_en`` is high. In functional operation both

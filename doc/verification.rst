@@ -13,8 +13,12 @@ model wrote into tests/cases/, so the two models are held against each other.
 Bench runs
 ----------
 
-Each run is one plusargs entry of design.json. All ten together take about
-3 s of simulation on the RTL (the bench check of ``make function-slice``).
+Each run is one plusargs entry of design.json. The sign-off command allows
+twelve, so ``short_tag`` follows ``link_errors`` in one entry. All twelve
+together take about 4.5 s of simulation on the RTL (the bench check of
+``make function-slice``). Every run also checks that ``cfg_in_ready``,
+``cfg_rsp_valid``, ``cfg_rsp_data`` and the ``est_*`` outputs change only at an
+edge of their own clock.
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +47,30 @@ Each run is one plusargs entry of design.json. All ten together take about
    * - ``cfg_reset``
      - Config reset alone in mid-traffic with the FIFO pointers away from
        zero. No packet executes twice or out of order, the presented response
-       is withdrawn at once, estimates keep flowing, and a packet offered from
-       the first cycle after release is taken at the third ``cfg_clk`` edge
-       (R4, R6).
+       is withdrawn at edge 2 or 3 of ``cfg_clk``, estimates keep flowing, and
+       a packet offered from the first cycle after release is taken at the
+       fifth ``cfg_clk`` edge (R4, R6).
    * - ``core_reset``
      - Core reset alone with a response waiting and packets queued (R5), start
-       beats at the first and fourth edges after release (R6), and a reset at
+       beats at the first and fifth edges after release (R6), and a reset at
        each of the 16 phases of the vector period in back-to-back traffic.
-   * - ``link_errors``
+   * - ``link_errors``, then ``short_tag``
      - Short vectors, extra beats, gaps in ``beam_valid`` and starts with valid
-       low, with the counters read back.
+       low, with the counters read back. Then a complete vector, a vector cut
+       after ten beats and another complete vector, cuts of 1 and 15 beats,
+       and 64 vectors at full rate through all tags, with weights that differ
+       by bundle, checking ``est_tag`` and all 16 estimates of each (R12).
+   * - ``reset_phase``
+     - 22 core and 22 config resets asserted and released at 11 phases of
+       both clocks, among them 1 ps before an edge of either, in back-to-back
+       traffic with beam-threshold writes and status reads in flight. No
+       packet executes twice or out of order, and after a core reset every
+       packet taken before it executes (R11).
+   * - ``split_write``
+     - A weight high after power-on, a core reset between the two halves of
+       a word for two users, a config reset between them, interleaved users
+       and one low half for several highs. An unpaired high writes nothing and
+       is counted in status register 0x08 (R13).
    * - ``edges``
      - A component of −128, an all-zero vector, beam fraction and weight
        threshold at 0 and 255, saturation both ways, rounding at exactly one
@@ -67,9 +85,9 @@ Mutants and coverage
 
 ``make function-slice`` and ``make function-part`` run the sign-off checks
 bench, coverage and mutants at each level. At the top all 30 drawn mutants and
-all 20 control mutants are caught. At the partition level 29 of 30 and 19 of
-20 are caught. Lines are covered to 100% and branches to over 99% at both
-levels.
+all 20 control mutants are caught, and lines and branches are covered to 100%
+(393 lines, 150 branches). At the partition level 29 of 30 drawn and 19 of 20 control mutants are caught,
+and lines and branches are covered to 100%.
 
 Two partition mutants survive, and no test through the slice's ports can reach
 them. We list them here rather than change the design.
@@ -81,8 +99,8 @@ them. We list them here rather than change the design.
    * - Mutant
      - Why no port sequence shows it
    * - Lost reset of ``odd_turn`` in ``beq_part``
-     - A legal core reset lasts at least three ``cfg_clk`` cycles, so the
-       partition sees at least six reset edges in a row. The flop's only
+     - A legal core reset lasts at least four ``cfg_clk`` cycles, so the
+       partition sees at least eight reset edges in a row. The flop's only
        reader is held in reset at the second of them, and from then on the
        flop takes a value that is itself reset, so the mutant's state equals
        the design's before any reader looks.
@@ -113,6 +131,13 @@ The project's own checks
        (utilization, outline, macro orientation and edges, halos, pin side,
        routing layers, scan chains). ``make part-check-bad`` shows each
        failing on a broken input.
+   * - ``make reset-probe``
+     - The ``reset_phase`` run of the bench under a probe that watches the
+       pushes, pops and pointers inside both config FIFOs, which the sign-off
+       bench may not reach. Each must change only at an edge of its own clock
+       (R11). ``make reset-probe-bad`` shows it failing with a reset
+       synchronizer that lacks the two held flops. Both run in CI, in about a
+       minute each.
    * - ``make model-test``
      - The Python model against hand-worked edge cases, including a check
        that fails on deliberately wrong model functions.

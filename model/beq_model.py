@@ -28,6 +28,7 @@ STATUS_RESERVED_PACKETS = 0x04
 STATUS_BEAM_THRESHOLD = 0x05
 STATUS_WEIGHT_THRESHOLD = 0x06
 STATUS_ACTIVE_BANK = 0x07
+STATUS_UNPAIRED_HIGHS = 0x08
 
 
 class BankReadError(LookupError):
@@ -219,10 +220,12 @@ class Slice:
         self.active_bank = 0
         self.row_scale = [[ROW_SCALE_ONE, ROW_SCALE_ONE] for _ in range(USERS)]
         self.staged_low = [0] * USERS
+        self.staged = [False] * USERS
         self.vectors_completed = 0
         self.short_vectors = 0
         self.stray_beats = 0
         self.reserved_packets = 0
+        self.unpaired_highs = 0
         self.open_tag = 0
         self.open_beats = None
         self.muted_products = 0
@@ -242,6 +245,7 @@ class Slice:
             STATUS_BEAM_THRESHOLD: self.fraction,
             STATUS_WEIGHT_THRESHOLD: self.weight_threshold,
             STATUS_ACTIVE_BANK: self.active_bank,
+            STATUS_UNPAIRED_HIGHS: self.unpaired_highs,
         }
         return values.get(address, 0)
 
@@ -254,8 +258,13 @@ class Slice:
 
         if opcode == OPCODE_WEIGHT_LOW:
             self.staged_low[user] = data
+            self.staged[user] = True
         elif opcode == OPCODE_WEIGHT_HIGH:
-            self.banks[user][self.loading_bank][address] = (data << 32) | self.staged_low[user]
+            # A high half pairs only with a low half staged since the last core reset
+            if self.staged[user]:
+                self.banks[user][self.loading_bank][address] = (data << 32) | self.staged_low[user]
+            else:
+                self.unpaired_highs = (self.unpaired_highs + 1) & COUNTER_MASK
         elif opcode == OPCODE_ROW_SCALE:
             self.row_scale[user][self.loading_bank] = data & 0xFFFF
         elif opcode == OPCODE_WEIGHT_THRESHOLD:

@@ -1,7 +1,8 @@
 // Config packet decoder. Packets execute one at a time from the head of the packet FIFO: weight and row-scale
 // packets go out on the write bus, a beam threshold is stored here, and a status read executes only in the cycle in
 // which its response enters the response FIFO. A weight threshold or a bank swap is held until the replay reaches a
-// boundary, and no later packet executes while it waits.
+// boundary, and no later packet executes while it waits. A weight high goes out only when its user has a low half
+// staged since the last core reset, so a reset between the two halves never writes a mixed word.
 module beq_decoder (
   input  logic        clk,
   input  logic        rst,
@@ -62,6 +63,9 @@ module beq_decoder (
   logic is_write;
   logic is_reserved;
   logic threshold_launch;
+  logic [15:0] staged;
+  logic high_unpaired;
+  logic launch;
 
   // Execute
   assign is_status = (opcode == OP_STATUS_READ);
@@ -71,11 +75,22 @@ module beq_decoder (
   assign execute = packet_valid & packet_ready;
   assign threshold_launch = threshold_pending & boundary;
   assign swap_launch = swap_pending & boundary;
+  assign high_unpaired = (opcode == OP_WEIGHT_HIGH) & ~staged[user];
+  assign launch = execute & is_write & ~high_unpaired;
+
+  // Staged halves
+  always_ff @(posedge clk) begin
+    if (rst)
+      staged <= '0;
+    else if (execute && opcode == OP_WEIGHT_LOW)
+      staged[user] <= 1'b1;
+  end
 
   logic [15:0] vectors_done;
   logic [15:0] vectors_short;
   logic [15:0] beats_stray;
   logic [15:0] packets_reserved;
+  logic [15:0] highs_unpaired;
   logic [7:0]  threshold_sent;
   logic        active_bank;
 
@@ -92,6 +107,7 @@ module beq_decoder (
       8'h05: response = {24'd0, fraction};
       8'h06: response = {24'd0, threshold_sent};
       8'h07: response = {31'd0, active_bank};
+      8'h08: response = {16'd0, highs_unpaired};
       default: response = 32'd0;
     endcase
   end
@@ -134,11 +150,13 @@ module beq_decoder (
       vectors_short <= 16'd0;
       beats_stray <= 16'd0;
       packets_reserved <= 16'd0;
+      highs_unpaired <= 16'd0;
     end else begin
       vectors_done <= vectors_done + 16'(vector_done);
       vectors_short <= vectors_short + 16'(vector_short);
       beats_stray <= beats_stray + 16'(beat_stray);
       packets_reserved <= packets_reserved + 16'(execute & is_reserved);
+      highs_unpaired <= highs_unpaired + 16'(execute & high_unpaired);
     end
   end
 
@@ -147,14 +165,14 @@ module beq_decoder (
     if (rst)
       wr_valid <= 1'b0;
     else
-      wr_valid <= (execute & is_write) | threshold_launch;
+      wr_valid <= launch | threshold_launch;
   end
 
   always_ff @(posedge clk) begin
     if (threshold_launch) begin
       wr_addr <= {4'd0, SPACE_REGISTER, 2'd0, REG_WEIGHT_THRESHOLD};
       wr_data <= {24'd0, threshold_next};
-    end else if (execute && is_write) begin
+    end else if (launch) begin
       case (opcode)
         OP_WEIGHT_LOW: wr_addr <= {user, SPACE_LOW, 2'd0, address};
         OP_WEIGHT_HIGH: wr_addr <= {user, SPACE_HIGH, 2'd0, address};

@@ -1,4 +1,6 @@
-// Reset synchronizer
+// Reset synchronizer. Two flops with an asynchronous clear assert at once and release after two edges, and two
+// plain flops behind them give the logic a reset that changes only at a clock edge. The first plain flop takes the
+// metastability of an assertion that lands inside its setup window.
 module beq_rst_sync (
   input  logic clk,
   input  logic rst_n,
@@ -20,7 +22,19 @@ module beq_rst_sync (
     end
   end
 
-  // Test mode hands the port straight to the logic, so that the tester controls reset during scan.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // Test mode hands the port straight to the held reset, so that the tester controls reset during scan.
+  logic cleared;
+  logic held1;
+  logic held2;
+
+  assign cleared = test_mode ? rst_n : stage2;
+
+  // Held reset
+  always_ff @(posedge clk) begin
+    held1 <= cleared;
+    held2 <= held1;
+  end
+
+  assign rst_n_sync = held2;
 
 endmodule

@@ -76,14 +76,10 @@ module beq_slice (
   logic rst_q;
   logic core_enable;
 
-  // Core reset register
-  always_ff @(posedge core_clk) begin
-    rst_q <= ~core_run;
-  end
-
-  // Beats and packets are taken only when both the register and the synchronizer say the core is running, so
-  // nothing is taken in the edge where the synchronizer has asserted but the register has not yet followed.
-  assign core_enable = ~rst_q & core_run;
+  // Core reset
+  // The synchronizer's held output changes only at an edge, so it gates beats and pops directly.
+  assign rst_q = ~core_run;
+  assign core_enable = core_run;
 
   logic        beat_valid;
   logic        beat_first;

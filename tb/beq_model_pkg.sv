@@ -23,6 +23,7 @@ package beq_model_pkg;
   localparam int REG_FRACTION = 5;
   localparam int REG_WEIGHT_THRESHOLD = 6;
   localparam int REG_ACTIVE_BANK = 7;
+  localparam int REG_UNPAIRED = 8;
 
   // Edges by which a packet taken at the config port has surely executed in the core
   localparam int EXECUTE_EDGES = 32;
@@ -112,11 +113,13 @@ package beq_model_pkg;
     bit known [USERS][2][WORDS];
     bit banks_disabled;
     logic [31:0] staged [USERS];
+    bit staged_valid [USERS];
     logic [15:0] scale [USERS][2];
     int active_bank;
     int weight_threshold;
     int fraction;
     int reserved_count;
+    int unpaired_count;
     epoch epochs [$];
     int committed;
     response_record responses [$];
@@ -166,6 +169,7 @@ package beq_model_pkg;
     function void core_reset(longint edge_now);
       for (int u = 0; u < USERS; u++) begin
         staged[u] = '0;
+        staged_valid[u] = 0;
         scale[u][0] = 16'h1000;
         scale[u][1] = 16'h1000;
       end
@@ -173,6 +177,7 @@ package beq_model_pkg;
       weight_threshold = 0;
       fraction = 0;
       reserved_count = 0;
+      unpaired_count = 0;
       push_epoch(edge_now, "core reset", 1);
       committed = epochs.size() - 1;
     endfunction
@@ -190,10 +195,16 @@ package beq_model_pkg;
       data = packet[31:0];
       r = null;
       case (opcode)
-        OP_WEIGHT_LOW: staged[user] = data;
+        OP_WEIGHT_LOW: begin
+          staged[user] = data;
+          staged_valid[user] = 1;
+        end
         OP_WEIGHT_HIGH: begin
-          // A write is lost while test_mode holds the banks disabled
-          if (!banks_disabled) begin
+          // Without a low half staged since the last core reset the packet is only counted. A paired write is lost
+          // while test_mode holds the banks disabled.
+          if (!staged_valid[user])
+            unpaired_count = (unpaired_count + 1) & 16'hffff;
+          else if (!banks_disabled) begin
             bank[user][1 - active_bank][address] = {data, staged[user]};
             known[user][1 - active_bank][address] = 1;
           end
@@ -224,6 +235,7 @@ package beq_model_pkg;
             REG_FRACTION: r.value = 32'(fraction);
             REG_WEIGHT_THRESHOLD: r.value = 32'(weight_threshold);
             REG_ACTIVE_BANK: r.value = 32'(active_bank);
+            REG_UNPAIRED: r.value = 32'(unpaired_count);
             default: r.value = '0;
           endcase
           r.cause = $sformatf("status read of address 0x%02h", address);
@@ -466,7 +478,7 @@ package beq_model_pkg;
     endfunction
 
     static function void registers(ref packet_list list);
-      for (int a = 0; a < 8; a++)
+      for (int a = 0; a <= REG_UNPAIRED; a++)
         list.push_back(status_read(a));
     endfunction
 

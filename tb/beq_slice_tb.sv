@@ -62,6 +62,7 @@ module beq_slice_tb;
   slice_model model;
 
   string test_name;
+  string then_name;
   bit failed;
   int core_period;
   longint core_edge;
@@ -71,9 +72,15 @@ module beq_slice_tb;
   bit est_judge;
   bit cfg_judge;
   longint est_grace_until;
+  longint ready_low_from;
   longint ready_low_until;
+  longint ready_hold_edge;
+  bit ready_at_fall;
+  bit taken_first_edge;
   longint release_cfg_edge;
+  bit release_exact;
   string release_name;
+  longint cfg_fall_edge;
   string timing_fault;
   bit response_must_stay;
 
@@ -124,6 +131,25 @@ module beq_slice_tb;
   longint first_estimate_edges [$];
   bit back_to_back_flags [$];
   longint latency_values [$];
+
+  // Beam-threshold and status-read pairs of the reset_phase run
+  typedef struct {
+    logic [7:0] value;
+    int fraction_index;
+    bit lost_ok;
+  } pair_read;
+
+  bit pair_mode;
+  bit pair_feed;
+  int pair_next;
+  logic [7:0] pair_fraction;
+  int fractions_taken;
+  bit fraction_last;
+  int fractions_at_core_reset;
+  int zero_budget;
+  pair_read pair_reads [$];
+  longint pairs_matched;
+  longint pairs_lost;
 
   // Traffic generator
   bit traffic_on;
@@ -234,7 +260,7 @@ module beq_slice_tb;
     end
     if (since_release < 1000)
       since_release++;
-    take = since_release >= 4;
+    take = since_release >= 5;
     if (!take || !beam_valid)
       return;
     if (beam_start) begin
@@ -380,14 +406,21 @@ module beq_slice_tb;
   always @(posedge cfg_clk) begin
     cfg_edge++;
     if (cfg_judge) begin
-      if (cfg_edge <= ready_low_until && cfg_in_ready)
-        note_timing_fault($sformatf("cfg_in_ready high at config edge %0d, inside a reset window that ends at edge %0d",
-                                    cfg_edge, ready_low_until));
+      if (cfg_edge >= ready_low_from && cfg_edge <= ready_low_until && cfg_in_ready)
+        note_timing_fault($sformatf("cfg_in_ready high at config edge %0d, inside a reset window from edge %0d to %0d",
+                                    cfg_edge, ready_low_from, ready_low_until));
+
+      // Without a packet taken at edge 1 the FIFO cannot have filled, so only the reset can lower the ready there
+      if (cfg_edge == ready_hold_edge - 1)
+        taken_first_edge = cfg_in_valid && cfg_in_ready;
+      if (cfg_edge == ready_hold_edge && ready_at_fall && !taken_first_edge && !cfg_in_ready)
+        note_timing_fault("cfg_in_ready fell at the first config edge after a reset port fell, before the second");
+
       if (release_cfg_edge >= 0 && cfg_in_valid && cfg_in_ready) begin
         $display("packet offered since the release of %s taken at config edge %0d after it", release_name,
                  cfg_edge - release_cfg_edge);
-        if (cfg_edge - release_cfg_edge != 3)
-          note_timing_fault($sformatf("packet offered from the first config cycle after the release of %s taken at edge %0d after it, not the third",
+        if (cfg_edge - release_cfg_edge < 5 || (release_exact && cfg_edge - release_cfg_edge != 5))
+          note_timing_fault($sformatf("packet offered from the first config cycle after the release of %s taken at edge %0d after it, not the fifth",
                                       release_name, cfg_edge - release_cfg_edge));
         release_cfg_edge = -1;
       end
@@ -405,7 +438,22 @@ module beq_slice_tb;
   end
 
   function automatic void take_packet(logic [63:0] packet);
+    pair_read r;
     packets_taken++;
+    if (pair_mode) begin
+      if (packet[63:60] == OP_BEAM_THRESHOLD) begin
+        pair_fraction = packet[7:0];
+        fractions_taken++;
+        fraction_last = 1;
+      end else begin
+        r.value = pair_fraction;
+        r.fraction_index = fractions_taken;
+        r.lost_ok = cfg_fall_edge >= 0;
+        pair_reads.push_back(r);
+        fraction_last = 0;
+      end
+      return;
+    end
     if (hold_packets)
       held.push_back(packet);
     else
@@ -427,16 +475,41 @@ module beq_slice_tb;
   function automatic void response_edge();
     response_record r;
     bit in_range;
+    bit withdraw_ok;
+
+    // A config reset withdraws the response at edge 2 or 3 after the port falls and loses every response behind it
+    withdraw_ok = cfg_fall_edge >= 0 && cfg_edge >= cfg_fall_edge + 3;
+    if (cfg_fall_edge >= 0 && cfg_edge >= cfg_fall_edge + 4) begin
+      if (cfg_rsp_valid)
+        note_timing_fault($sformatf("cfg_rsp_valid high at config edge %0d after cfg_rst_n fell", cfg_edge - cfg_fall_edge));
+      model.responses.delete();
+      response_waiting = 0;
+    end
+
     if (!cfg_rsp_valid) begin
       if (cfg_rsp_data != 0)
         fail($sformatf("cfg_rsp_data %08h while cfg_rsp_valid is low", cfg_rsp_data));
-      if (response_waiting || response_must_stay)
-        fail("response withdrawn without a handshake");
+      if ((response_waiting || response_must_stay) && !withdraw_ok)
+        fail($sformatf("response withdrawn without a handshake%s", cfg_fall_edge >= 0 ?
+                       $sformatf(" at config edge %0d after cfg_rst_n fell, before the second", cfg_edge - cfg_fall_edge - 1) : ""));
+      response_waiting = 0;
       return;
     end
     if (response_waiting && cfg_rsp_data != response_waiting_data)
       fail($sformatf("presented response changed from %08h to %08h before the handshake",
                      response_waiting_data, cfg_rsp_data));
+
+    if (pair_mode) begin
+      if (cfg_rsp_ready) begin
+        pair_response(cfg_rsp_data);
+        responses_checked++;
+        response_waiting = 0;
+      end else begin
+        response_waiting = 1;
+        response_waiting_data = cfg_rsp_data;
+      end
+      return;
+    end
     if (model.responses.size() == 0) begin
       fail($sformatf("response %08h with no status read outstanding", cfg_rsp_data));
       return;
@@ -461,6 +534,32 @@ module beq_slice_tb;
       response_waiting = 1;
       response_waiting_data = cfg_rsp_data;
     end
+  endfunction
+
+  // Each response answers the oldest read not known to be lost. It holds the fraction of the packet just before the
+  // read, or 0 once per core reset for a pair that the reset split. Reads taken before a config reset may be lost.
+  function automatic void pair_response(logic [31:0] value);
+    pair_read r;
+    while (pair_reads.size() > 0) begin
+      r = pair_reads[0];
+      void'(pair_reads.pop_front());
+      if (value == 32'(r.value)) begin
+        pairs_matched++;
+        return;
+      end
+      if (value == 0 && r.fraction_index <= fractions_at_core_reset && zero_budget > 0) begin
+        zero_budget--;
+        pairs_matched++;
+        return;
+      end
+      if (!r.lost_ok) begin
+        fail($sformatf("status read after beam-threshold packet %0d returned %08h, expected %02h%s", r.fraction_index,
+                       value, r.value, r.fraction_index <= fractions_at_core_reset ? " or 0 across a core reset" : ""));
+        return;
+      end
+      pairs_lost++;
+    end
+    fail($sformatf("response %08h with no status read outstanding", value));
   endfunction
 
   // Stimulus tasks
@@ -621,13 +720,96 @@ module beq_slice_tb;
     end
   endtask
 
+  // Next rising edge of core_clk or cfg_clk at or after a time
+  function automatic longint next_rise(bit core, longint after);
+    longint first;
+    longint period;
+    first = core ? longint'(core_period - core_period / 2) : longint'(CFG_FIRST_EDGE);
+    period = core ? longint'(core_period) : longint'(CFG_PERIOD);
+    if (after <= first)
+      return first;
+    return first + ((after - first + period - 1) / period) * period;
+  endfunction
+
+  function automatic bit at_rise(bit core, longint t);
+    return next_rise(core, t) == t;
+  endfunction
+
+  // Waits until a given number of ps before the next edge of a clock that lies that far ahead
+  task automatic wait_before_edge(bit core, int offset);
+    longint target;
+    target = next_rise(core, $time + offset + 1) - offset;
+    #(target - $time);
+  endtask
+
+  // Handshake and estimate outputs change only at an edge of their own clock
+  always @(cfg_in_ready or cfg_rsp_valid or cfg_rsp_data) begin
+    if ($time > 0 && !at_rise(0, $time))
+      note_timing_fault($sformatf("a config handshake output changed at %0t ps, between edges of cfg_clk", $time));
+  end
+
+  always @(est_valid or est_user or est_tag or est_data) begin
+    if (core_period > 0 && $time > 0 && !at_rise(1, $time))
+      note_timing_fault($sformatf("an estimate output changed at %0t ps, between edges of core_clk", $time));
+  end
+
+  // Reset windows of cfg_in_ready in config edges: low from edge 3 or 4 after a reset port falls (it falls at edge 2 or
+  // 3) to edge 4 after both are high again
+  function automatic void open_reset_window();
+    if (core_rst_n && cfg_rst_n) begin
+      ready_low_from = cfg_edge + 4;
+      ready_hold_edge = cfg_edge + 2;
+      ready_at_fall = cfg_in_ready;
+    end
+    ready_low_until = FOREVER;
+  endfunction
+
+  // A packet waiting at the release is taken at the fifth edge, or later only when the packet FIFO may be full
+  function automatic void close_reset_window(string name, bit exact);
+    ready_low_until = cfg_edge + 4;
+    if (packet_queue.size() > 0 && cfg_gap_percent == 0) begin
+      release_cfg_edge = cfg_edge;
+      release_exact = exact;
+      release_name = name;
+    end
+  endfunction
+
   task automatic assert_core_reset();
     $display("core_rst_n falls after core edge %0d and config edge %0d", core_edge, cfg_edge);
+    open_reset_window();
     core_rst_n = 0;
-    est_grace_until = core_edge + 3;
+    est_grace_until = core_edge + 4;
     pending.delete();
     model.core_reset(core_edge);
-    ready_low_until = FOREVER;
+    fractions_at_core_reset = fractions_taken;
+    zero_budget++;
+  endtask
+
+  task automatic release_core_reset(bit exact);
+    core_rst_n = 1;
+    $display("core_rst_n rises after core edge %0d and config edge %0d", core_edge, cfg_edge);
+    if (cfg_rst_n)
+      close_reset_window("core_rst_n", exact);
+  endtask
+
+  task automatic assert_cfg_reset();
+    $display("cfg_rst_n falls after core edge %0d and config edge %0d", core_edge, cfg_edge);
+    open_reset_window();
+    cfg_rst_n = 0;
+    cfg_fall_edge = cfg_edge;
+    foreach (pair_reads[i])
+      pair_reads[i].lost_ok = 1;
+  endtask
+
+  // A read whose beam-threshold packet was taken before a config reset is not sent, so that pairs stay whole
+  task automatic release_cfg_reset();
+    cfg_rst_n = 1;
+    cfg_fall_edge = -1;
+    $display("cfg_rst_n rises after core edge %0d and config edge %0d", core_edge, cfg_edge);
+    if (pair_mode && fraction_last && packet_queue.size() > 0 && packet_queue[0][63:60] == OP_STATUS_READ)
+      void'(packet_queue.pop_front());
+    if (core_rst_n)
+      close_reset_window("cfg_rst_n", 1);
   endtask
 
   task automatic power_on();
@@ -650,6 +832,7 @@ module beq_slice_tb;
       @(posedge cfg_clk);
     est_judge = 1;
     cfg_judge = 1;
+    ready_low_from = 0;
     ready_low_until = FOREVER;
     rsp_ready_mode = 1;
     repeat (2)
@@ -659,8 +842,8 @@ module beq_slice_tb;
     align_core_edge(300);
     #(300);
     core_rst_n = 1;
-    ready_low_until = cfg_edge + 2;
-    repeat (4)
+    ready_low_until = cfg_edge + 4;
+    repeat (6)
       @(posedge cfg_clk);
   endtask
 
@@ -893,24 +1076,18 @@ module beq_slice_tb;
     wait_until_taken();
     wait_core(40);
 
-    // Reset asserted between edges, response withdrawn at once
+    // Reset asserted between edges; the waiting response stays until edge 2 or 3 of cfg_clk, then is lost
     #(317);
-    $display("cfg_rst_n falls after core edge %0d and config edge %0d", core_edge, cfg_edge);
-    cfg_rst_n = 0;
+    assert_cfg_reset();
     #(50);
-    if (cfg_rsp_valid || cfg_rsp_data != 0)
-      fail("response still presented after cfg_rst_n fell");
-    if (cfg_in_ready)
-      note_timing_fault("cfg_in_ready high right after cfg_rst_n fell");
+    if (!cfg_rsp_valid || cfg_rsp_data == 0)
+      fail("response withdrawn between edges of cfg_clk after cfg_rst_n fell");
     $display("config reset with %0d packets taken", packets_taken);
-    ready_low_until = FOREVER;
-    response_waiting = 0;
-    model.responses.delete();
     held.delete();
     hold_packets = 0;
-    rsp_ready_mode = 1;
-    repeat (4)
+    repeat (5)
       @(posedge cfg_clk);
+    rsp_ready_mode = 1;
     stop_traffic();
 
     // Release with a packet offered and a start beat at the first core edge after it
@@ -918,11 +1095,7 @@ module beq_slice_tb;
     align_core_edge(300);
     push_random_vector(4'h6, STYLE_VARIED);
     #(300);
-    cfg_rst_n = 1;
-    $display("cfg_rst_n rises after core edge %0d and config edge %0d", core_edge, cfg_edge);
-    release_cfg_edge = cfg_edge;
-    release_name = "cfg_rst_n";
-    ready_low_until = cfg_edge + 2;
+    release_cfg_reset();
     start_traffic(STYLE_VARIED);
     wait_core(120);
     stimulus::registers(packet_queue);
@@ -933,7 +1106,7 @@ module beq_slice_tb;
     stimulus::registers(packet_queue);
   endtask
 
-  // Core reset alone: a waiting response survives, queued packets run after release, beats restart at the fourth edge,
+  // Core reset alone: a waiting response survives, queued packets run after release, beats restart at the fifth edge,
   // and a reset at any phase of the vector period loses the vectors in flight
   task automatic test_core_reset();
     logic [63:0] beat [BEATS];
@@ -966,12 +1139,10 @@ module beq_slice_tb;
     assert_core_reset();
     flush_held();
     response_must_stay = 1;
-    repeat (4)
+    repeat (5)
       @(posedge cfg_clk);
     #(400);
-    core_rst_n = 1;
-    $display("core_rst_n rises after core edge %0d and config edge %0d", core_edge, cfg_edge);
-    ready_low_until = cfg_edge + 2;
+    release_core_reset(0);
     wait_core(30);
     response_must_stay = 0;
     rsp_ready_mode = 1;
@@ -981,38 +1152,38 @@ module beq_slice_tb;
     stimulus::registers(packet_queue);
     quiesce();
 
-    // Banks kept their contents, the staged half was zero, and both scale copies are 1.0
+    // Banks kept their contents, the weight high after the reset wrote nothing, and both scale copies are 1.0
     send(stimulus::swap());
     send(stimulus::status_read(REG_ACTIVE_BANK));
     wait_packets();
     start_traffic(STYLE_VARIED);
     wait_core(100);
 
-    // Packets offered across a second reset, and start beats at the first and fourth edges after release
+    // Packets offered across a second reset, and start beats at the first and fifth edges after release
     repeat (40)
       send(stimulus::status_read($urandom_range(1) == 0 ? REG_IDENTIFICATION : REG_RESERVED));
     wait_core(50);
     align_core_edge(300);
     #(300);
-    assert_core_reset();
-    #(1);
-    if (cfg_in_ready)
-      note_timing_fault("cfg_in_ready high right after core_rst_n fell");
-    repeat (4)
+    begin
+      bit ready_before;
+      ready_before = cfg_in_ready;
+      assert_core_reset();
+      #(1);
+      if (cfg_in_ready != ready_before)
+        note_timing_fault("cfg_in_ready changed right after core_rst_n fell, between edges of cfg_clk");
+    end
+    repeat (5)
       @(posedge cfg_clk);
     stop_traffic();
     align_core_edge(300);
     beam_queue.push_back(stimulus::beat(1, 4'hb, {$urandom, $urandom}));
-    beam_queue.push_back(stimulus::beat(0, 4'hb, {$urandom, $urandom}));
-    beam_queue.push_back(stimulus::beat(0, 4'hb, {$urandom, $urandom}));
+    repeat (3)
+      beam_queue.push_back(stimulus::beat(0, 4'hb, {$urandom, $urandom}));
     stimulus::random_vector(STYLE_VARIED, beat);
     stimulus::vector(beam_queue, 4'hb, beat);
     #(300);
-    core_rst_n = 1;
-    $display("core_rst_n rises after core edge %0d and config edge %0d", core_edge, cfg_edge);
-    release_cfg_edge = cfg_edge;
-    release_name = "core_rst_n";
-    ready_low_until = cfg_edge + 2;
+    release_core_reset(1);
     quiesce();
     stimulus::registers(packet_queue);
     quiesce();
@@ -1031,12 +1202,11 @@ module beq_slice_tb;
       $display("reset %0d edges after the sixteenth beat of the last vector, %0d vectors awaiting estimates",
                core_edge - previous_last_edge, pending.size());
       assert_core_reset();
-      repeat (4)
+      repeat (5)
         @(posedge cfg_clk);
       align_core_edge(300);
       #(300);
-      core_rst_n = 1;
-      ready_low_until = cfg_edge + 2;
+      release_core_reset(0);
     end
     wait_core(90);
     stop_traffic();
@@ -1282,6 +1452,244 @@ module beq_slice_tb;
     quiesce();
   endtask
 
+  // Vector A completes, B stops after ten beats, C starts at once, then vectors back to back with distinct tags. Every
+  // bundle holds its own weights, so a vector given another vector's tag shows in its estimates as well as in est_tag.
+  task automatic test_short_tag();
+    logic [63:0] beat [BEATS];
+    for (int t = 0; t < 16; t++)
+      stimulus::bundle(packet_queue, 4'(t), STYLE_FULL, 0);
+    stimulus::scales(packet_queue, 0);
+    send(stimulus::swap());
+    wait_packets();
+
+    for (int round = 0; round < 3; round++) begin
+      push_random_vector(4'h1, STYLE_FULL);
+      stimulus::random_vector(STYLE_FULL, beat);
+      for (int k = 0; k < 10; k++)
+        beam_queue.push_back(stimulus::beat(k == 0, 4'h2, beat[k]));
+      if (round == 1)
+        push_idle(3);
+      push_random_vector(4'h3, STYLE_FULL);
+      for (int t = 4; t < 4 + 6; t++)
+        push_random_vector(4'(t + round), STYLE_FULL);
+      push_idle(40);
+      wait_estimates();
+    end
+
+    // Short vectors of one and fifteen beats cut into sustained traffic
+    for (int length = 1; length < BEATS; length += 14) begin
+      push_random_vector(4'h7, STYLE_FULL);
+      stimulus::random_vector(STYLE_FULL, beat);
+      for (int k = 0; k < length; k++)
+        beam_queue.push_back(stimulus::beat(k == 0, 4'h8, beat[k]));
+      for (int t = 0; t < 5; t++)
+        push_random_vector(4'(9 + t), STYLE_FULL);
+    end
+    wait_estimates();
+
+    // Sixty-four vectors at full rate through all sixteen tags, checking est_tag of every estimate
+    for (int i = 0; i < 64; i++)
+      push_random_vector(4'((i * 7) % 16), STYLE_FULL);
+    wait_estimates();
+    quiesce();
+    stimulus::registers(packet_queue);
+  endtask
+
+  // Weight words split across resets. Word 20 (bundle 1, beat 4) of users 3 and 9 is written in two halves around a
+  // core reset, and the high half must write nothing: the vectors of bundle 1 then read the old word.
+  task automatic test_split_write();
+    logic [63:0] word;
+
+    // A high half with no low half since power-on is only counted
+    send(stimulus::weight_high(3, 8'h14, $urandom));
+    send(stimulus::weight_high(12, 8'hf0, $urandom));
+    send(stimulus::status_read(REG_UNPAIRED));
+    wait_packets();
+
+    // Both banks loaded for bundle 1, bank 1 active
+    stimulus::bundle(packet_queue, 4'h1, STYLE_FULL, 1);
+    stimulus::scales(packet_queue, 0);
+    send(stimulus::swap());
+    stimulus::bundle(packet_queue, 4'h1, STYLE_FULL, 1);
+    wait_packets();
+    traffic_tags = '{4'h1};
+    start_traffic(STYLE_FULL);
+    wait_core(80);
+    stop_traffic();
+    quiesce();
+
+    // Low halves executed, then a core reset, then the high halves into bank 1, which the reset made loading
+    word = stimulus::random_word(STYLE_FULL);
+    send(stimulus::weight_low(3, word[31:0]));
+    send(stimulus::weight_low(9, word[63:32]));
+    wait_packets();
+    align_core_edge(300);
+    #(300);
+    assert_core_reset();
+    repeat (5)
+      @(posedge cfg_clk);
+    release_core_reset(0);
+    wait_core(20);
+    send(stimulus::weight_high(3, 8'h14, word[63:32]));
+    send(stimulus::weight_high(9, 8'h14, word[31:0]));
+    send(stimulus::status_read(REG_UNPAIRED));
+    send(stimulus::swap());
+    send(stimulus::status_read(REG_ACTIVE_BANK));
+    wait_packets();
+    start_traffic(STYLE_FULL);
+    wait_core(80);
+    stop_traffic();
+    quiesce();
+
+    // Interleaved halves of users 5 and 6, one low half serving several highs, into bank 0
+    send(stimulus::weight_high(6, 8'h14, $urandom));
+    send(stimulus::weight_low(5, $urandom));
+    send(stimulus::weight_low(6, $urandom));
+    send(stimulus::weight_high(5, 8'h14, $urandom));
+    send(stimulus::weight_high(6, 8'h15, $urandom));
+    send(stimulus::weight_high(5, 8'h16, $urandom));
+    send(stimulus::weight_low(5, $urandom));
+    send(stimulus::weight_high(6, 8'h17, $urandom));
+    send(stimulus::weight_high(5, 8'h1f, $urandom));
+    send(stimulus::weight_high(6, 8'h10, $urandom));
+    send(stimulus::status_read(REG_UNPAIRED));
+    wait_packets();
+
+    // A config reset between the halves leaves the staged half, so the high half after it still pairs
+    send(stimulus::weight_low(7, $urandom));
+    send(stimulus::weight_low(3, $urandom));
+    wait_packets();
+    #(317);
+    assert_cfg_reset();
+    repeat (5)
+      @(posedge cfg_clk);
+    release_cfg_reset();
+    send(stimulus::weight_high(7, 8'h14, $urandom));
+    send(stimulus::weight_high(3, 8'h14, $urandom));
+    send(stimulus::weight_high(3, 8'h1b, $urandom));
+    send(stimulus::status_read(REG_UNPAIRED));
+    send(stimulus::swap());
+    send(stimulus::status_read(REG_ACTIVE_BANK));
+    wait_packets();
+    start_traffic(STYLE_FULL);
+    wait_core(80);
+    stop_traffic();
+    quiesce();
+    stimulus::registers(packet_queue);
+  endtask
+
+  // Beam-threshold and status-read pairs kept queued while pair_feed is high
+  task automatic pair_process();
+    while (pair_feed) begin
+      if (packet_queue.size() < 6) begin
+        send(stimulus::fraction(pair_next % 255 + 1));
+        send(stimulus::status_read(REG_FRACTION));
+        pair_next++;
+      end
+      @(posedge cfg_clk);
+    end
+  endtask
+
+  // Resets asserted and released at many phases of both clocks, with vectors, packets and responses in flight. The
+  // weight threshold stays 0, so the fractions of the pairs never change an estimate.
+  task automatic test_reset_phase();
+    int offsets [] = '{1, 2, 7, 100, 250, 471, 700, 942, 1000, 1500, 1999};
+    bit core_side;
+    bit core_clock;
+    int offset;
+    int core_resets;
+    int cfg_resets;
+    traffic_tags = '{4'h4, 4'he};
+    foreach (traffic_tags[i])
+      stimulus::bundle(packet_queue, traffic_tags[i], STYLE_FULL, 0);
+    stimulus::scales(packet_queue, 1);
+    send(stimulus::swap());
+    foreach (traffic_tags[i])
+      stimulus::bundle(packet_queue, traffic_tags[i], STYLE_FULL, 0);
+    stimulus::scales(packet_queue, 1);
+    wait_packets();
+
+    start_traffic(STYLE_FULL);
+    pair_mode = 1;
+    pair_feed = 1;
+    rsp_ready_mode = 2;
+    fork
+      pair_process();
+    join_none
+    core_resets = 0;
+    cfg_resets = 0;
+    for (int i = 0; i < 44; i++) begin
+      wait_core(50 + $urandom_range(100));
+      core_side = i % 2 == 0;
+      core_clock = (i / 2) % 2 == 0;
+      offset = offsets[(i / 4) % offsets.size()];
+      if (core_clock && offset >= core_period)
+        offset = offset % core_period + 1;
+      wait_before_edge(core_clock, offset);
+      $display("reset %0d: %s falls %0d ps before an edge of %s", i, core_side ? "core_rst_n" : "cfg_rst_n", offset,
+               core_clock ? "core_clk" : "cfg_clk");
+      if (core_side) begin
+        assert_core_reset();
+        core_resets++;
+      end else begin
+        assert_cfg_reset();
+        cfg_resets++;
+      end
+
+      // At least four config cycles, released at a phase of the other clock
+      #(4 * CFG_PERIOD + $urandom_range(3000));
+      offset = offsets[(i + 3) % offsets.size()];
+      if (!core_clock && offset >= core_period)
+        offset = offset % core_period + 1;
+      wait_before_edge(!core_clock, offset);
+      if (core_side)
+        release_core_reset(0);
+      else
+        release_cfg_reset();
+    end
+
+    pair_feed = 0;
+    wait_core(200);
+    stop_traffic();
+    quiesce();
+    wait_core(200);
+    foreach (pair_reads[i])
+      if (!pair_reads[i].lost_ok)
+        fail($sformatf("status read after beam-threshold packet %0d never answered", pair_reads[i].fraction_index));
+    pairs_lost += pair_reads.size();
+    pair_reads.delete();
+    $display("reset_phase: %0d core and %0d config resets, %0d pairs answered, %0d lost to config resets, %0d vectors checked",
+             core_resets, cfg_resets, pairs_matched, pairs_lost, vectors_checked);
+    if (pairs_matched < 100 || vectors_checked < 40)
+      fail("bench: too little traffic across the resets");
+
+    // Back to the model with the fraction it holds
+    pair_mode = 0;
+    rsp_ready_mode = 1;
+    send(stimulus::fraction(0));
+    stimulus::registers(packet_queue);
+    quiesce();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "sparse": test_sparse();
+      "swap": test_swap();
+      "test_mode": test_test_mode();
+      "wthresh": test_wthresh();
+      "cfg_reset": test_cfg_reset();
+      "core_reset": test_core_reset();
+      "link_errors": test_link_errors();
+      "edges": test_edges();
+      "packets": test_packets();
+      "reset_phase": test_reset_phase();
+      "short_tag": test_short_tag();
+      "split_write": test_split_write();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // Main
   initial begin
     failed = 0;
@@ -1290,7 +1698,23 @@ module beq_slice_tb;
     est_judge = 0;
     cfg_judge = 0;
     est_grace_until = 0;
-    ready_low_until = 0;
+    ready_low_from = FOREVER;
+    ready_low_until = -1;
+    ready_hold_edge = -1;
+    ready_at_fall = 0;
+    taken_first_edge = 0;
+    release_exact = 0;
+    cfg_fall_edge = -1;
+    pair_mode = 0;
+    pair_feed = 0;
+    pair_next = 0;
+    pair_fraction = 0;
+    fractions_taken = 0;
+    fraction_last = 0;
+    fractions_at_core_reset = 0;
+    zero_budget = 0;
+    pairs_matched = 0;
+    pairs_lost = 0;
     release_cfg_edge = -1;
     release_name = "";
     timing_fault = "";
@@ -1331,19 +1755,15 @@ module beq_slice_tb;
       $finish;
     end
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "sparse": test_sparse();
-      "swap": test_swap();
-      "test_mode": test_test_mode();
-      "wthresh": test_wthresh();
-      "cfg_reset": test_cfg_reset();
-      "core_reset": test_core_reset();
-      "link_errors": test_link_errors();
-      "edges": test_edges();
-      "packets": test_packets();
-      default: fail({"unknown test ", test_name});
-    endcase
+    run_test(test_name);
+
+    // A second test may follow in the same run, since the sign-off allows twelve runs
+    if ($value$plusargs("then=%s", then_name)) begin
+      quiesce();
+      $display("test %s done, %s follows", test_name, then_name);
+      test_name = then_name;
+      run_test(test_name);
+    end
     quiesce();
     if (held.size() != 0 || packet_queue.size() != 0)
       fail("bench: packets left over");

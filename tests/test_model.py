@@ -69,6 +69,43 @@ def reference_sum(weights, beams):
     return int(total.real), int(total.imag)
 
 
+class UnflaggedSlice(model.Slice):
+    """A weight high always writes, with a zero low half after a core reset."""
+
+    def packet(self, word):
+        if (word >> 60) & 0xF == model.OPCODE_WEIGHT_HIGH:
+            user = (word >> 56) & 0xF
+            self.staged[user] = True
+        return super().packet(word)
+
+
+def split_write_misses(slice_class):
+    """Names each step of a split weight write at which the slice stored or counted the wrong thing."""
+    misses = []
+    slice_model = slice_class()
+    low = model.packet(model.OPCODE_WEIGHT_LOW, 4, 0x00, 0x44440000)
+    high = model.packet(model.OPCODE_WEIGHT_HIGH, 4, 0x14, 0x4444FFFF)
+
+    # A high half after power-on writes nothing and is counted
+    slice_model.packet(high)
+    if slice_model.banks[4][1][0x14] is not None or slice_model.status(model.STATUS_UNPAIRED_HIGHS) != 1:
+        misses.append("high half after power-on")
+
+    # A core reset between the halves discards the low half
+    slice_model.packet(low)
+    slice_model.core_reset()
+    slice_model.packet(high)
+    if slice_model.banks[4][1][0x14] is not None or slice_model.status(model.STATUS_UNPAIRED_HIGHS) != 1:
+        misses.append("high half after a core reset")
+
+    # With a fresh low half the word is written
+    slice_model.packet(low)
+    slice_model.packet(high)
+    if slice_model.banks[4][1][0x14] != 0x4444FFFF44440000:
+        misses.append("paired halves")
+    return misses
+
+
 def random_row(rng):
     return [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(model.BEAMS)]
 
@@ -249,11 +286,7 @@ class SliceState(unittest.TestCase):
     def test_staged_low_half(self):
         slice_model = model.Slice()
 
-        # Weight high with no weight low since reset takes a zero low half
-        slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 7, 0x10, 0xAAAA5555))
-        self.assertEqual(slice_model.banks[7][1][0x10], 0xAAAA555500000000)
-
-        # The staged half belongs to the user and outlives the write
+        # The staged half belongs to the user and serves every high half until the next low
         slice_model.packet(model.packet(model.OPCODE_WEIGHT_LOW, 7, 0xFF, 0x01020304))
         slice_model.packet(model.packet(model.OPCODE_WEIGHT_LOW, 8, 0x00, 0x0A0B0C0D))
         slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 7, 0x11, 0x11111111))
@@ -261,6 +294,40 @@ class SliceState(unittest.TestCase):
         self.assertEqual(slice_model.banks[7][1][0x11], 0x1111111101020304)
         self.assertEqual(slice_model.banks[7][1][0x12], 0x2222222201020304)
         self.assertIsNone(slice_model.banks[7][1][0xFF])
+        self.assertEqual(slice_model.status(model.STATUS_UNPAIRED_HIGHS), 0)
+
+    def test_split_write(self):
+        self.assertEqual(split_write_misses(model.Slice), [])
+
+    def test_split_write_check_fails_without_flags(self):
+        misses = split_write_misses(UnflaggedSlice)
+        self.assertIn("high half after power-on", misses)
+        self.assertIn("high half after a core reset", misses)
+        self.assertEqual(len(misses), 2)
+
+    def test_interleaved_users(self):
+        slice_model = model.Slice()
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_LOW, 2, 0, 0x22220000))
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 3, 0x40, 0x33333333))
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_LOW, 3, 0, 0x33330000))
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 2, 0x41, 0x22222222))
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 3, 0x42, 0x3333AAAA))
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_LOW, 2, 0, 0x2222FFFF))
+        slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 2, 0x43, 0x2222BBBB))
+        self.assertIsNone(slice_model.banks[3][1][0x40])
+        self.assertEqual(slice_model.banks[2][1][0x41], 0x2222222222220000)
+        self.assertEqual(slice_model.banks[3][1][0x42], 0x3333AAAA33330000)
+        self.assertEqual(slice_model.banks[2][1][0x43], 0x2222BBBB2222FFFF)
+        self.assertEqual(slice_model.status(model.STATUS_UNPAIRED_HIGHS), 1)
+
+    def test_unpaired_counter_wraps(self):
+        slice_model = model.Slice()
+        for _ in range(0x10002):
+            slice_model.packet(model.packet(model.OPCODE_WEIGHT_HIGH, 5, 0x00, 0))
+        self.assertEqual(slice_model.packet(model.status_read_packet(model.STATUS_UNPAIRED_HIGHS)), 2)
+        self.assertEqual(slice_model.banks[5], [[None] * model.BANK_WORDS, [None] * model.BANK_WORDS])
+        slice_model.core_reset()
+        self.assertEqual(slice_model.status(model.STATUS_UNPAIRED_HIGHS), 0)
 
     def test_status_and_reserved(self):
         slice_model = model.Slice()

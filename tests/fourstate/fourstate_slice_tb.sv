@@ -5,7 +5,7 @@ module fourstate_slice_tb;
 
   localparam real CORE_PERIOD = 943.0;
   localparam real CFG_PERIOD = 2000.0;
-  localparam int  RESET_CFG_CYCLES = 3;
+  localparam int  RESET_CFG_CYCLES = 4;
   localparam int  CHECK_FROM = 1;
   localparam int  CORE_CYCLES = 120;
   localparam int  CFG_CYCLES = 60;
@@ -107,7 +107,7 @@ module fourstate_slice_tb;
   endtask
 
   // Reset, release and idle cycles
-  // Both resets are held for exactly the specification's minimum of three cfg_clk cycles with both clocks
+  // Both resets are held for exactly the specification's minimum of four cfg_clk cycles with both clocks
   // running, and rise together halfway between cfg_clk edges.
   initial begin
     core_rst_n = 1'b0;

@@ -146,7 +146,9 @@ change.
      - ``+test=reset_phase``: resets at many phases of both clocks in
        traffic, with assertions that the handshakes and the FIFO pointers
        change only at their own clock edges
-     - RESULT_R11
+     - fixed: failed on the earlier RTL (a response withdrawn without a
+       handshake, and FIFO pushes and pops between edges in the reset probe),
+       passes now
    * - R12
      - A tag pushed at every start beat leaves the queue one entry ahead after
        a short vector, so every later vector reads the wrong weights and
@@ -158,7 +160,7 @@ change.
        tag is overwritten. The egress reads the tag once, with user 0.
      - ``+test=short_tag``: a complete, a ten-beat and a complete vector,
        then back-to-back vectors, with weights that differ by tag
-     - RESULT_R12
+     - already handled: its checks pass on the earlier and the current RTL
    * - R13
      - A core reset between the low and high packets of a weight word clears
        the staged low half, and the high half that follows writes a mixed word
@@ -171,7 +173,8 @@ change.
      - ``+test=split_write``: a core reset and a config reset between the
        halves, a high without a low, interleaved users, one low for several
        highs
-     - RESULT_R13
+     - fixed: failed on the earlier RTL (a mixed word stored, 0x08 read 0),
+       passes now
 
 Noted, not faults
 -----------------

@@ -388,6 +388,13 @@ A core reset sets the bank select to 0, both row-scale copies of each user to
 0x1000, T\ :sub:`w` and the staged halves to 0, and empties the pipeline. It
 does not touch the banks.
 
+The decoder keeps a staged flag for each of the 16 users. A weight-low packet
+sets the user's flag, a core reset clears all sixteen, and a weight-high packet
+goes out on the write bus only when its user's flag is set. Otherwise the
+decoder drops it and counts it in status register 0x08. The partition therefore
+never receives a high half whose low half a core reset has cleared, so a reset
+between the two packets of a word cannot store a mixed word (R13).
+
 Weight banks
 ------------
 
@@ -523,35 +530,36 @@ other, and has ``set_false_path -hold``. The constraints use no clock groups
 and no virtual clocks.
 
 Each reset port feeds a reset synchronizer (``beq_rst_sync``) in both domains,
-four in all. A synchronizer asserts its output at once and releases it after
-two edges of its own clock. Its two flops are the only ones with an
-asynchronous clear, since the ASAP7 scan flops have none, and all other logic
-uses synchronous reset. In test mode the synchronizer passes the reset port
-straight through.
+four in all. A synchronizer's two flops assert at once and release after two
+edges of its own clock. They are the only flops with an asynchronous clear,
+since the ASAP7 scan flops have none. Their output then passes through two
+plain flops of the same clock, and only the output of those, the held reset,
+drives the logic. An asynchronous assertion can fall inside the setup window
+of a flop that it gates, so a pointer, a pop or ``cfg_in_ready`` driven from
+the synchronizer directly could change within a cycle and take a wrong value
+(R11). The held reset changes only at a clock edge, and its first flop absorbs
+the metastability of the assertion. In test mode the synchronizer passes the
+reset port straight to the two plain flops.
 
-The core logic uses ``rst_q``, the registered inverse of the core synchronizer
-output. The ingress takes a beat only when ``rst_q`` is low and the
-synchronizer output is high. The second term stops beats at once when the reset
-asserts, and the first holds them off until the third edge after release has
-passed. Beats are therefore dropped during reset and at the first three edges
-after release, and taken from the fourth (R6). ``core_rst`` reaches the
-partitions from a top register, and its depth does not matter, since no vector
-can reach a partition until well after its release.
+The core logic uses ``rst_q``, the inverse of the core domain's held core
+reset, as a synchronous reset, and takes beats and packets only while it is
+low. The held reset asserts at edge 2 or 3 after the port falls and releases
+after edge 4 after it rises, so beats are taken from the fifth edge after
+release (R6). ``core_rst`` reaches the partitions from a top register, and its
+depth does not matter, since no vector can reach a partition until well after
+its release.
 
 The two FIFOs are reset on both sides by ``cfg_rst_n`` only, each side through
-its own domain's synchronizer. A config reset clears the packet FIFO's write
-pointer at once, while the core side learns of it only two or three core edges
-later. In that window the FIFO would read as not empty, and the decoder could
-pop a stale packet such as a bank swap (R4). The pops are therefore gated by
-the core domain's view of the config reset, which asserts at once, and
-``cfg_rsp_valid`` by the config domain's view. A core reset alone resets the
-decoder and the datapath and stops pops, but it leaves the FIFOs alone, so
-packets already taken and a response already presented survive it (R5).
-``cfg_in_ready`` is the AND of the FIFO's not-full flag and the config domain's
-views of both resets, so it falls at once with either reset and rises after the
-second ``cfg_clk`` edge after release.
+its own domain's held reset. Each side stops pushing or popping in the cycle
+in which its held reset asserts, and stays still until both sides have been
+cleared, so no side moves against a pointer that the other has already cleared
+(R4). A core reset alone resets the decoder and the datapath and stops pops,
+but it leaves the FIFOs alone, so packets already taken and a response already
+presented survive it (R5). ``cfg_in_ready`` is the AND of the FIFO's not-full
+flag and the config domain's held views of both resets, so it changes only at
+a ``cfg_clk`` edge.
 
-A reset must last three cycles of ``cfg_clk`` with both clocks running, so that
+A reset must last four cycles of ``cfg_clk`` with both clocks running, so that
 the registers it clears in both domains, the pointer synchronizers included,
 are all in reset together before either side releases. The outcome of each
 reset at the ports is given in Tolentino-BEQ slice interface, Resets.
@@ -639,11 +647,16 @@ Top
 ~~~
 
 The partitions stand in two rows of four: partitions 0 to 3 in the north row
-in R0 and partitions 4 to 7 in the south row in MX, west to east. Every spine
-edge thus faces the spine channel between the rows. The plain channels between
-neighbours in a row carry no signals, since every partition pin is on the
-spine edge. We make them 2.16 um, twice the partition's 1.08 um row halo, so
-that they hold no rows, well inside the limit of 10 um.
+in R0 from west to east, and partitions 4 to 7 in the south row in MX from east
+to west. Every spine edge thus faces the spine channel between the rows, and
+the scan chains, which pass through the partitions in index order, step from
+partition 3 to partition 4 across the spine at the east end. The plain channels
+between neighbours in a row carry no signals, since every partition pin is on
+the spine edge. We make them at least 2.16 um, twice the partition's 1.08 um
+row halo, so that they hold no rows, well inside the limit of 10 um. The macro
+placer puts a partition's x on the M5 track grid of 0.048 um, so the column
+pitch is 82.188 + 2.16 = 84.348 um rounded up to 84.384 um, and each channel is
+2.196 um.
 
 The spine channel holds all the top's logic, but its height is set by routing.
 At the cut between columns 0 and 1 these wires run east and west:
@@ -661,14 +674,14 @@ At the cut between columns 0 and 1 these wires run east and west:
      - 128
    * - ``res_*`` of partitions 0 and 4 to the east end
      - 50
-   * - scan segments from partition 0 to 1, 3 to 4 and 4 to 5
-     - 24
+   * - scan segments from partition 0 to 1 and 6 to 7
+     - 16
    * - total
-     - 330
+     - 322
 
 They run on the horizontal layers M2, M4 and M6, whose pitches in the ASAP7
 technology LEF are 0.036, 0.048 and 0.064 um. One micron of channel height
-thus holds 27.8 + 20.8 + 15.6 = 64.2 tracks, and the 330 wires need 5.1 um at
+thus holds 27.8 + 20.8 + 15.6 = 64.2 tracks, and the 322 wires need 5.0 um at
 full use. We assume that a third of those tracks is free for these wires. The
 rest goes to the top's own cells and local nets, the M2 rails, the vias down to
 the partition pins and detours. For the plan's 325 wires that needs 15.3 um,
@@ -685,10 +698,10 @@ plain channels before the spine grows.
 The outline is the partition widths and channels by the partition heights and
 the spine:
 
-- width 4 x 82.188 + 3 x 2.16 = 335.232 um
+- width 3 x 84.384 + 82.188 = 335.340 um
 - height 2 x 162.270 + 15.39 = 339.930 um
 
-That is 335.232 x 339.930 um, or 113,955 um\ :sup:`2`. With the plan's
+That is 335.340 x 339.930 um, or 113,992 um\ :sup:`2`. With the plan's
 estimates (partitions of 76 x 152 um and channels of 10 um) it would have been
 about 334 x 320 um. The beam and config links
 enter on the west edge at the spine, and the estimate link leaves on the east

@@ -41,13 +41,16 @@ set ::spine_height [expr {$spine_rows * $::row_height}]
 
 # Channels
 # No signal passes between neighbours in a row, so a channel only keeps the partitions' edges apart. At twice
-# MACRO_ROWS_HALO_X (1.08 um) it holds no row, and so no cell.
-set ::channel_width 2.16
+# MACRO_ROWS_HALO_X (1.08 um) it holds no row, and so no cell. place_macro moves a macro's x onto the M5 track
+# grid, so the column pitch is rounded up to a whole number of M5 pitches, and the channel grows by what that adds.
+set m5_pitch [expr {double([[[$db getTech] findLayer M5] getPitchX]) / $dbu}]
+set ::column_pitch [expr {ceil(($::part_width + 2.16) / $m5_pitch - 1e-6) * $m5_pitch}]
+set ::channel_width [expr {$::column_pitch - $::part_width}]
 
 # Die
 # Four columns and three channels across, two partition rows and the spine up. The core is the whole die: the
 # partitions reach its edges and the spine's rows run from edge to edge.
-set ::die_width [expr {4 * $::part_width + 3 * $::channel_width}]
+set ::die_width [expr {3 * $::column_pitch + $::part_width}]
 set ::die_height [expr {2 * $::part_height + $::spine_height}]
 set ::spine_bottom $::part_height
 set ::spine_top [expr {$::part_height + $::spine_height}]

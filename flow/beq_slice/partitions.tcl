@@ -1,7 +1,9 @@
 # Partition placement: two rows of four along the spine, every pin edge facing it
-# Partition i serves users 2i and 2i+1 and stands in column i mod 4, west to east. The north row (0 to 3) is in R0,
-# with its pin edge (south) on the spine. The south row (4 to 7) is mirrored about x (MX), so that its pin edge
-# faces north to the spine. The index is read from the part_id strap that the top ties on each instance.
+# Partition i serves users 2i and 2i+1. The north row holds partitions 0 to 3 from west to east, in R0 with its pin
+# edge (south) on the spine. The south row holds 4 to 7 from east to west, so that the scan chains, which run
+# through the partitions in index order, step from 3 to 4 across the spine and end at the west edge. It is mirrored
+# about x (MX), so that its pin edge faces north to the spine. The index is read from the part_id strap that the top
+# ties on each instance.
 source [file dirname [info script]]/outline.tcl
 set block [ord::get_db_block]
 
@@ -32,15 +34,16 @@ foreach inst [$block getInsts] {
   }
   dict set placed $index [$inst getName]
 
-  set column [expr {$index % 4}]
-  set x [expr {$column * ($::part_width + $::channel_width)}]
   if {$index < 4} {
+    set column $index
     set y $::spine_top
     set orient R0
   } else {
+    set column [expr {7 - $index}]
     set y 0
     set orient MX
   }
+  set x [expr {$column * $::column_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   utl::info FLW 915 [format "Partition %d (%s) at %.3f %.3f %s" $index [$inst getName] $x $y $orient]

@@ -12,6 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine rails and mesh
 # M8 and M9 straps are 1.6 um wide with the 1.0 um that the technology asks between wide straps, so the two nets
 # cover 62% of each layer. The vias between M8 and M9 stand 0.114 um apart, as the layout rules need.
+# A full via stack from an M5 strap to a 1.6 um M8 strap leaves an M6 and M7 shape 1.6 um tall, which closes about
+# 25 M6 tracks at each strap column. Global route overflowed only in those columns of the spine, so each stack is
+# held to four rows of cuts. The spine's cells draw little current, and four cuts a level still keep their drop well
+# inside the top's share.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,7 +24,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions

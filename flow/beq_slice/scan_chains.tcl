@@ -1,7 +1,8 @@
 # Top scan chains, stitched by location after global placement
-# Chains 0 to 7 already run from scan_in[k] through chain k of the eight partitions in the netlist. Each is cut
-# after partition 7 and continues through one eighth of the top's core flops before scan_out[k]. Chain 8 takes the
-# config-side flops from scan_in[8] to scan_out[8]. SDFH has only QN, so every chain inverts at each flop.
+# Chains 0 to 7 already run from scan_in[k] through chain k of the eight partitions in the netlist. A lockup latch
+# goes after each partition, and each chain continues after partition 7 through one eighth of the top's core flops
+# before scan_out[k]. Chain 8 takes the config-side flops from scan_in[8] to scan_out[8]. SDFH has only QN, so every
+# chain inverts at each flop.
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 set block [ord::get_db_block]
 
@@ -91,31 +92,62 @@ proc port_target {block k} {
   return $output
 }
 
+# Lockup latch on core_clk from a segment's last flop, placed at the next segment's pin; returns its output net
+proc lockup {block name from x y} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+  [$latch findITerm D] connect $from
+  [$latch findITerm CLK] connect [[$block findBTerm core_clk] getNet]
+  set latch_out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $latch_out
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $latch_out
+}
+
 # Core chains through the partitions, then the top's core flops
-# The flops are cut into eight bands of equal counts from south to north. Each chain leaves partition 7 at the east
-# end, runs west through the lower half of its band and back east through the upper half to its port. A lockup
-# latch on core_clk follows partition 7, whose flops are clocked later than the top's.
+# The flops are cut into eight bands of equal counts from south to north. Each chain leaves partition 7 at the west
+# end and runs east through its band to its port. A lockup latch on core_clk follows every partition, since
+# neighbouring partitions hang on different branches of the tree, and partition 7's flops are clocked later than
+# the top's.
 set core [lsort -integer -index 2 [dict get $domains core_clk]]
-set clock_net [[$block findBTerm core_clk] getNet]
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set latches 0
 for {set k 0} {$k < 8} {incr k} {
   set band [lrange $core [expr {$k * [llength $core] / 8}] [expr {($k + 1) * [llength $core] / 8 - 1}]]
-  set order [serpentine $band west]
+  set order [lmap flop [lsort -integer -increasing -index 1 $band] { lindex $flop 0 }]
 
+  # Between partitions, at the next partition's scan_in
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "beq_part" || ![regexp {g_part\W*(\d+)} [$inst getName] -> part]} {
+      continue
+    }
+    set net [[$inst findITerm "scan_out\[$k\]"] getNet]
+    set next ""
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] ne $inst && [[[$pin getInst] getMaster] getName] eq "beq_part"} {
+        set next $pin
+      }
+    }
+    if {$next eq ""} {
+      continue
+    }
+    set box [$next getBBox]
+    $next disconnect
+    $next connect [lockup $block "scan_lockup_p${part}_$k" $net [$box xMin] [$box yMin]]
+    incr latches
+  }
+
+  # After partition 7, at the first top flop
   set target [port_target $block $k]
   set from_partitions [$target getNet]
   $target disconnect
-  set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
-  [$lockup findITerm D] connect $from_partitions
-  [$lockup findITerm CLK] connect $clock_net
-  set lockup_out [odb::dbNet_create $block "scan_lockup_${k}_q"]
-  [$lockup findITerm Q] connect $lockup_out
   lassign [[lindex $order 0] getLocation] x y
-  $lockup setLocation $x $y
-  $lockup setPlacementStatus PLACED
-
-  $target connect [stitch $lockup_out $order]
-  utl::info FLW 951 "Scan chain $k: partitions 0 to 7, a lockup latch and [llength $order] top flops."
+  set latch_out [lockup $block "scan_lockup_p7_$k" $from_partitions $x $y]
+  incr latches
+  $target connect [stitch $latch_out $order]
+  utl::info FLW 951 "Scan chain $k: partitions 0 to 7 with a lockup latch after each, and [llength $order] top flops."
+}
+if {$latches != 64} {
+  utl::error FLW 953 "Inserted $latches lockup latches, not 64."
 }
 
 # Config chain

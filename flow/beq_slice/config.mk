@@ -84,6 +84,9 @@ export HOLD_SLACK_MARGIN = 10
 # area, so the top's wires cross the partitions on M7 alone.
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_grt.tcl
 export SKIP_REPORT_METRICS = 1
+# The router reached 40 violations by its seventh pass and held there, at about three minutes a pass on one or two
+# busy threads, so it stops after ten. The violations left go to the scripted repair stage (slice-eco).
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Finishing
 # The platform gives M8 and M9 no resistance, so the final report's drop analysis stops (PSM-0021) until they get

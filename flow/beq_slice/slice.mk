@@ -27,7 +27,9 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/beq_slice/base
 SLICE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/beq_slice/config.mk WORK_HOME=$(SLICE_WORK) \
 	NUM_CORES=$(SLICE_NUM_CORES) SLICE_RTL="$(SLICE_RTL)" DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
 	PART_LEF=$(PART_LEF) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) PART_GDS=$(PART_GDS)
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/beq_slice/base
 SLICE_SESSION := env FLOW_HOME=$(FLOW_HOME) SLICE_RESULTS=$(SLICE_RESULTS) SLICE_WORK=$(SLICE_WORK) \
+	SLICE_REPORTS=$(SLICE_REPORTS) \
 	PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) PART_RESULTS=$(PART_RESULTS) \
 	SLICE_FUNC_SDC=$(CURDIR)/constraints/beq_slice_func.sdc \
 	$(OPENROAD) -no_init -no_splash -threads $(SLICE_NUM_CORES) -exit
@@ -35,7 +37,7 @@ SLICE_SESSION := env FLOW_HOME=$(FLOW_HOME) SLICE_RESULTS=$(SLICE_RESULTS) SLICE
 # Targets
 # Each report's whole log stays in SLICE_WORK, and a failing session fails its target.
 .PHONY: slice-synth slice-floorplan slice-place slice-ir-estimate slice-clean slice-cts slice-clock slice-grt \
-	slice-route slice-final slice-signoff slice-image-routed
+	slice-route slice-eco slice-final slice-signoff slice-image-routed
 
 $(SLICE_WORK)/beq_part.lef: $(PART_ABSTRACT_LEF) flow/beq_slice/part_lef.py
 	mkdir -p $(SLICE_WORK)
@@ -84,8 +86,17 @@ slice-route: slice-grt
 	$(SLICE_ORFS) route
 	grep -h "Number of violations" $(SLICE_WORK)/logs/asap7/beq_slice/base/5_2_route.log | tail -1
 
+# Repair of the router's last violations on the filled database, once for each detailed route
+slice-eco: slice-route
+	$(MAKE) $(SLICE_RESULTS)/5_route_eco.done
+
+$(SLICE_RESULTS)/5_route_eco.done: $(SLICE_RESULTS)/5_2_route.odb flow/beq_slice/eco_route.tcl
+	$(SLICE_SESSION) flow/beq_slice/eco_route.tcl > $(SLICE_WORK)/eco_route.log 2>&1; status=$$?; \
+	  grep -h "FLW-097\|ERROR" $(SLICE_WORK)/eco_route.log; exit $$status
+	touch $@
+
 # Final report with extracted parasitics on each corner, GDS merged with the partitions' layout, and a picture
-slice-final: slice-route
+slice-final: slice-eco
 	$(SLICE_ORFS) finish
 	$(MAKE) slice-clock CLOCK_STAGE=6_final
 	$(MAKE) slice-image-routed

@@ -1,0 +1,144 @@
+# Repair of the detailed route's last violations on the routed top
+# The router stops after ten passes with a few dozen violations, each a local knot of wires. We take every signal
+# net with wire within a margin of a violation, destroy its wire, and route those nets again around the rest,
+# which stays as it is. The global route's guides are kept in the database.
+set results $::env(SLICE_RESULTS)
+set reports $::env(SLICE_REPORTS)
+set margin_um [expr {[info exists ::env(ECO_MARGIN_UM)] ? $::env(ECO_MARGIN_UM) : 1.0}]
+read_db $results/5_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Supply via stacks against edge pins
+# A stack from an M5 strap to the M8 mesh leaves an M6 shape 0.288 um tall. The east edge's last strap stands
+# 0.11 um inside the estimate link's M6 pins, and a stack there closes the pins behind it to M6 wires. Each stack
+# with its M6 shape within 0.3 um of an M6 pin goes, with its vias up to M8. The strap keeps its other stacks and
+# its rails.
+set reach [expr {round(0.3 * $dbu)}]
+set m6_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend m6_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set stacks 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set patches {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach pin $m6_pins {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          lappend patches $box
+          break
+        }
+      }
+    }
+    foreach patch $patches {
+      set x0 [$patch xMin]
+      set x1 [$patch xMax]
+      set y0 [$patch yMin]
+      set y1 [$patch yMax]
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
+          if {[regexp -nocase {^via(56|6_7|7_8)} $via]} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+      utl::info FLW 976 [format "Removed the %s stack at %.3f %.3f beside an M6 pin." $net_name \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+      odb::dbSBox_destroy $patch
+      incr stacks
+    }
+  }
+}
+
+# Violation windows from the router's report
+set report $reports/5_route_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 970 "No router report $report."
+}
+set channel [open $report]
+set windows {}
+set named {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend named [string map {"\\" ""} $name]
+      }
+    }
+  } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+    lappend windows [list [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
+      [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}]]
+  } elseif {[string match "violation type:*" $line] || [string trim $line] eq "" || [string match "*comment:*" $line]} {
+    continue
+  } else {
+    utl::error FLW 971 "Unread line in $report: $line"
+  }
+}
+close $channel
+utl::info FLW 972 "[llength $windows] violations in $report."
+if {![llength $windows]} {
+  utl::info FLW 973 "Nothing to repair."
+  exit
+}
+
+# Signal nets named by a violation, or with a pin in a window
+# Wires of other nets that pass a window stay; the router moves them in its own passes if it must.
+proc in_window {box windows} {
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set kept {}
+foreach name [lsort -unique $named] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 977 "Net $name of the router's report is not in the database."
+  }
+  if {[$net getSigType] ni {POWER GROUND}} {
+    lappend kept $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![in_window [$inst getBBox] $windows]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $kept $net] < 0} {
+      lappend kept $net
+    }
+  }
+}
+set kept [lmap net $kept { expr {[$net getWire] eq "NULL" ? [continue] : $net} }]
+utl::info FLW 974 "Rerouting [llength $kept] nets around [llength $windows] violations."
+
+# Route again
+foreach net $kept {
+  odb::dbWire_destroy [$net getWire]
+}
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
+detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+
+# Result
+set channel [open $reports/5_route_eco_drc.rpt]
+set left [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+utl::info FLW 975 "$left violations after the repair."
+write_db $results/5_route.odb

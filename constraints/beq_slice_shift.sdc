@@ -55,10 +55,7 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # Same reason: the two clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
-# Reset ports across the domains
-# With test_mode on, each reset port drives the logic of both domains directly, so a port timed against its own
-# shift clock also reaches registers of the other. The tester holds both resets still while it shifts, so we bound
-# these paths by one shift period instead of the crossing's 943 ps.
-set_max_delay 10000 -from [get_ports cfg_rst_n] -to [get_clocks core_clk]
-# Same reason, for the core reset into the config side.
-set_max_delay 10000 -from [get_ports core_rst_n] -to [get_clocks cfg_clk]
+# Reset ports
+# The tester holds both resets released while it shifts, so they are constant in this mode. With test_mode on they
+# would otherwise reach the logic of both domains directly, with hold and removal checks that no shift can exercise.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]

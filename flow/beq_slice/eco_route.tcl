@@ -63,7 +63,8 @@ foreach net_name {VDD VSS} {
 }
 
 # Violation windows from the router's report
-set report $reports/5_route_drc.rpt
+set report [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "$reports/5_route_drc.rpt"}]
+set repaired [expr {[info exists ::env(ECO_REPAIR_REPORT)] ? $::env(ECO_REPAIR_REPORT) : "$reports/5_route_eco_drc.rpt"}]
 if {![file exists $report]} {
   utl::error FLW 970 "No router report $report."
 }
@@ -134,10 +135,10 @@ foreach net $kept {
   odb::dbWire_destroy [$net getWire]
 }
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
-detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+detailed_route -output_drc $repaired -droute_end_iter $iterations -verbose 1
 
 # Result
-set channel [open $reports/5_route_eco_drc.rpt]
+set channel [open $repaired]
 set left [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 utl::info FLW 975 "$left violations after the repair."

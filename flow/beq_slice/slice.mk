@@ -29,7 +29,7 @@ SLICE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/beq_slice/con
 	PART_LEF=$(PART_LEF) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) PART_GDS=$(PART_GDS)
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/beq_slice/base
 SLICE_SESSION := env FLOW_HOME=$(FLOW_HOME) SLICE_RESULTS=$(SLICE_RESULTS) SLICE_WORK=$(SLICE_WORK) \
-	SLICE_REPORTS=$(SLICE_REPORTS) \
+	SLICE_REPORTS=$(SLICE_REPORTS) SLICE_FLOW_DIR=$(CURDIR)/flow/beq_slice \
 	PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST) PART_RESULTS=$(PART_RESULTS) \
 	SLICE_FUNC_SDC=$(CURDIR)/constraints/beq_slice_func.sdc \
 	$(OPENROAD) -no_init -no_splash -threads $(SLICE_NUM_CORES) -exit
@@ -90,13 +90,24 @@ slice-route: slice-grt
 slice-eco: slice-route
 	$(MAKE) $(SLICE_RESULTS)/5_route_eco.done
 
+$(SLICE_RESULTS)/6_eco.done: $(SLICE_RESULTS)/5_route_eco.done flow/beq_slice/eco_timing.tcl
+	$(SLICE_SESSION) flow/beq_slice/eco_timing.tcl > $(SLICE_WORK)/eco_timing.log 2>&1; status=$$?; \
+	  grep -h "FLW-098\|^worst slack\|ERROR" $(SLICE_WORK)/eco_timing.log; exit $$status
+	env ECO_DRC_REPORT=$(SLICE_REPORTS)/6_eco_drc.rpt ECO_REPAIR_REPORT=$(SLICE_REPORTS)/6_eco_repair_drc.rpt \
+	  $(SLICE_SESSION) flow/beq_slice/eco_route.tcl > $(SLICE_WORK)/eco_repair.log 2>&1; status=$$?; \
+	  grep -h "FLW-097\|ERROR" $(SLICE_WORK)/eco_repair.log; exit $$status
+	touch $@
+
 $(SLICE_RESULTS)/5_route_eco.done: $(SLICE_RESULTS)/5_2_route.odb flow/beq_slice/eco_route.tcl
 	$(SLICE_SESSION) flow/beq_slice/eco_route.tcl > $(SLICE_WORK)/eco_route.log 2>&1; status=$$?; \
 	  grep -h "FLW-097\|ERROR" $(SLICE_WORK)/eco_route.log; exit $$status
 	touch $@
 
-# Final report with extracted parasitics on each corner, GDS merged with the partitions' layout, and a picture
+# Final report with extracted parasitics on each corner, GDS merged with the partitions' layout, and a picture.
+# The first final report's parasitics drive a repair of slew and hold, after which the final stage runs again.
 slice-final: slice-eco
+	$(SLICE_ORFS) finish
+	$(MAKE) $(SLICE_RESULTS)/6_eco.done
 	$(SLICE_ORFS) finish
 	$(MAKE) slice-clock CLOCK_STAGE=6_final
 	$(MAKE) slice-image-routed

@@ -1,0 +1,173 @@
+# Slew, capacitance and hold repair on the routed top, against its extracted parasitics
+# The flow repairs against estimated wires, and its SDC holds test_mode by case analysis, so repair left the
+# test_mode net, which reaches every partition and the four reset synchronizers, without buffers. Extraction then
+# shows that net and a few long spine nets over the slew limit, and hold a few ps short at FF on shift paths
+# between the ring's gated slot trees. We repair against the final SPEF, route only the nets whose pins changed,
+# and hand the database back to the final stage as 5_route.odb.
+set results $::env(SLICE_RESULTS)
+set reports $::env(SLICE_REPORTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Corners, one SPEF for both, as the platform has one RC corner
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} view [list $::env(PART_LIB_SLOW) $::env(PART_LIB_FAST)] {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${tag}_nldm_2*.lib*]
+  }
+  read_liberty -corner $corner $view
+}
+read_db $results/6_final.odb
+read_sdc $results/6_final.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
+set block [ord::get_db_block]
+
+# Before the repair
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells and nets as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set routed [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(SLICE_FLOW_DIR)/pre_grt.tcl
+global_route -start_incremental
+
+# Port buffer of scan_out[8]
+# The config chain was stitched to scan_out[8] after placement had buffered the ports, so its last flop drove the
+# port directly.
+set port [$block findBTerm "scan_out\[8\]"]
+set flop_net [$port getNet]
+set buffered 0
+foreach iterm [$flop_net getITerms] {
+  if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set buffered 1
+  }
+}
+if {!$buffered} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] scan_out_8_buffer]
+  set port_net [odb::dbNet_create $block scan_out_8_port]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $flop_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$pin_box xMin] + 1000}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 982 "Buffered scan_out\[8\]."
+}
+
+# Clock of the lockup latches
+# Each partition's eight entry latches hang on the net of that partition's clock pin, which runs up to 40 um along
+# the partition's edge to them, and their clock slew read 244 ps at TT. One buffer at the latches drives them.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_lockup_p([0-6])_[0-7]$} [$inst getName] -> part]} {
+    dict lappend groups $part $inst
+  }
+}
+foreach part [dict keys $groups] {
+  set latches [dict get $groups $part]
+  set clock_net [[[lindex $latches 0] findITerm CLK] getNet]
+  set x 0
+  set y 0
+  foreach latch $latches {
+    lassign [$latch getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set name "scan_lockup_p[expr {$part + 1}]_clock"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${name}_buffer]
+  set latch_net [odb::dbNet_create $block $name]
+  $latch_net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $latch_net
+  foreach latch $latches {
+    set clock_pin [$latch findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $latch_net
+  }
+  $buffer setLocation [expr {$x / [llength $latches]}] [expr {$y / [llength $latches]}]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 983 "[dict size $groups] clock buffers for the lockup latches between partitions."
+
+# Slew and capacitance
+# Both modes hold test_mode constant, so its net is repaired with the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold, with the delay cells that the tree step freed
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+
+# Legalize only the new and resized cells
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed lose their wires, and new nets have none
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 980 "Routing again $rerouted nets whose pins changed, and the new nets."
+global_route -end_incremental
+detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 10 -verbose 1
+
+# Fill and supplies
+filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_L }]
+global_connect
+
+# After the repair, on wires estimated from the new routing
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+set channel [open $reports/6_eco_drc.rpt]
+set left [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+utl::info FLW 981 "$left router violations after the repair."
+write_db $results/5_route.odb

@@ -597,7 +597,16 @@ clock is low) follows the last flop wherever a chain leaves a partition or
 changes clock, which holds the shifted bit until the falling edge and gives the
 next segment half a period of hold margin. The RTL ties each chain through the
 partitions, and the flow inserts the scan flops, stitches the top's own flops
-and adds the latches.
+and adds the latches. A latch ahead of a partition's ``scan_in`` is clocked
+from the net at that partition's clock pin, through one buffer for its eight
+latches, rather than from the top's register tree. The top's leaves are about
+200 ps later than a partition's pin, and the partition's view still times
+``scan_in`` in the functional mode, so a latch on the register tree opened too
+late for it. Because these latches stand between partitions at the top, the
+functional comparison of the top with its RTL sees 56 partition inputs that
+differ. A latch inside each partition, after its last flop, would keep the
+top's wiring equal to the RTL, and is the change we plan for the partition's
+next build.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``beq_icg``,
 with the test enable on ``scan_en``, so every gated flop shifts. They gate the
@@ -716,7 +725,12 @@ rows, M5 straps and M6 straps, and the M6 straps are the partition's supply
 pins. The M5 straps run across the macros and reach their M4 supply pins. The
 top routes signals on M1 to M7 and uses M8 and M9 for power. Its M7 straps only
 connect the M8 mesh to the partitions' M6 pins, and its own cells in the
-channels take the M1 and M2 rails.
+spine take the M1 and M2 rails, tied up to M8 through M5 straps every 5.4 um.
+A full via stack from a 0.12 um M5 strap to a 1.6 um M8 strap leaves M6 and M7
+shapes 1.6 um tall that close about 25 M6 tracks, which overflowed the spine's
+global route in every strap column. Each stack is therefore held to four rows
+of cuts. The routed top's repair stage also removes the two stacks that stood
+within 0.3 um of the edge pins on M6.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add: 1.0% inside a partition and 2.0% in the top, from the bumps to

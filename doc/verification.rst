@@ -124,8 +124,9 @@ The project's own checks
    * - ``make fourstate``
      - An Icarus simulation of each level, from all flops unknown through the
        shortest legal reset, in which no control output is unknown at any edge
-       after release. ``make fourstate-bad`` shows it failing on a copy of the
-       RTL with one FIFO reset removed.
+       after release. ``make fourstate-netlist`` runs the same on the routed
+       netlists of both levels, and passes. ``make fourstate-bad`` shows it
+       failing on a copy of the RTL with one FIFO reset removed.
    * - ``make part-check``
      - The placed partition against its floorplan and scan targets
        (utilization, outline, macro orientation and edges, halos, pin side,
@@ -145,17 +146,22 @@ The project's own checks
      - A four-state simulation of a netlist in shift mode that traces every
        chain from its ``scan_in`` to its ``scan_out`` and flushes a walking
        one and a pseudo-random pattern through all chains at once. It passes
-       on both placed levels (8 chains of 234 or 235 flops in the partition,
-       8 core chains of about 2,250 flops and the 443-flop config chain at the
-       top). ``make scan-shift-bad`` shows it failing on broken netlist
-       copies. The top's run takes about 90 minutes.
+       on both placed levels, on the routed partition, and on the routed top
+       before its timing repair stage (8 chains of 234 or 235 flops in the
+       partition, 8 core chains of about 2,250 flops with eight lockup latches
+       each and the 447-flop config chain at the top). ``make scan-shift-bad``
+       shows it failing on broken netlist copies. The top's run takes about 85
+       minutes.
    * - ``make flat-timing``
      - Static timing of the top with all eight partitions flat, in each mode
        at the slow and the fast corner, with each level's extracted
        parasitics. The partition's port nets are joined into the top's
        parasitics first, because one SPEF per level leaves the boundary wires
-       out. It has only run on placed data so far. ``make flat-timing-bad``
-       shows it failing on broken inputs.
+       out. On the routed levels setup passes in both modes at both corners,
+       and hold misses by up to 18.9 ps at SS and 19.7 ps at FF at the spine's
+       return registers, and by 6.2 ps inside partition 5 at FF, where the
+       partition alone has 7.7 ps. ``make flat-timing-bad`` shows it failing on
+       broken inputs.
    * - ``make targets-part``, ``targets-slice``
      - Utilization, channel widths, pin sides, orientation, SLVT share, clock
        insertion and skew, and the bench's latency and throughput, each

@@ -104,6 +104,61 @@ typical-only Liberty, so it is an estimate.
      - 57.9% of the spine rows
      - 192,047 um of wire
 
+   * - slice-place-3
+     - placement
+     - 0 (+23.4)
+     - 0
+     - +13.6 (ideal clocks)
+     - not run
+     - not run
+     - not measured
+     - die 335.3 x 339.9 um, held resets, lockup latches after every partition
+   * - slice-grt-5
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 86, all but three gcells in M5 strap columns
+     - not run
+     - not measured
+     - stopped
+   * - slice-grt-6
+     - global route
+     - -44.0 (latches)
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not measured
+     - M5 to M8 stacks held to four cut rows
+   * - slice-grt-7
+     - global route
+     - 0 (+10.8)
+     - 0
+     - +10.0 FF
+     - 0
+     - not run
+     - not measured
+     - latches clocked at the next partition's pin
+   * - slice-route-1
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 40 router violations after seven passes
+     - not measured
+     - stopped
+   * - slice-route-2
+     - GDS, whole sign-off
+     - 0 (latches borrow)
+     - 0
+     - -9.3 at FF, 3 endpoints
+     - 0
+     - 0 router after the repair stages
+     - not measured
+     - 190,803 um of wire at global route, 3,006 hold cells
+
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
 
@@ -113,3 +168,5 @@ parentheses. The records below explain the runs that decided something.
 - part-route.rst: the partition's clock tree, routing and first whole
   sign-off run.
 - slice-route.rst: the top's clock tree and global routing.
+- slice-route-2.rst: the top routed to GDS, its repair stages, its whole
+  sign-off run, flat timing and the scan shift on the routed netlist.

@@ -124,10 +124,12 @@ class Joined:
         return self.names[key]
 
     def add(self, net, rename):
+        members = {entry[0] for entry in net.pins + net.ports}
         for cap in net.caps:
-            nodes = [rename(node) for node in cap[:-1]]
-            # A coupling capacitor to another net is grounded here, as the timer does when it reads SPEF.
-            own = [node for node in nodes if node is not None]
+            # A coupling capacitor to another net is grounded here at this net's end, as the timer does when it reads
+            # SPEF. The extractor lists either end first.
+            own = [rename(node) for node in cap[:-1] if node in members or node.startswith(net.name + ":")]
+            own = [node for node in own if node is not None]
             if not own:
                 raise SpefError(f"net {net.name}: capacitor on no node of its own: {cap}")
             self.caps.append([own[0], cap[-1]])
@@ -170,13 +172,18 @@ def join(top_path, part_path, instances, out_path):
                 raise SpefError(f"{part_path}: port {port[0]} on two nets")
             port_nets[port[0]] = net
 
-    prefixes = {instance: instance + delimiter for instance in instances}
+    # The extractor escapes the dot in a hierarchical instance name and the netlist does not, so names are
+    # compared without their escapes.
+    def unescaped(name):
+        return name.replace("\\", "")
+
+    prefixes = {unescaped(instance) for instance in instances}
     joined_count = 0
     reached = set()
     with open(out_path, "w") as out:
         out.write("\n".join(top_header) + "\n\n*PORTS\n" + "\n".join(top_ports) + "\n\n")
         for top in top_nets:
-            at_partitions = [pin for pin in top.pins if pin[0].rpartition(delimiter)[0] in prefixes]
+            at_partitions = [pin for pin in top.pins if unescaped(pin[0].rpartition(delimiter)[0]) in prefixes]
             if not at_partitions:
                 plain = Joined(top)
                 plain.pins = list(top.pins)

@@ -113,7 +113,7 @@ slice-final: slice-eco
 	$(MAKE) slice-image-routed
 
 slice-image-routed:
-	$(PYTHON) flow/common/routed_image.py $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/routed.png
+	$(PYTHON) flow/common/routed_image.py $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/routed.png 1000 1000
 
 slice-signoff:
 	$(SIGNOFF) run signoff/beq_slice.toml --out $(BUILD)/signoff/beq_slice_full -j $(SLICE_NUM_CORES)

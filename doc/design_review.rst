@@ -87,7 +87,7 @@ specification. The status column is filled in as the covering runs pass.
        sustained run with sparse data exercises muting.
      - the workload run, and the power and IR sign-off runs at both levels
        in both revisions
-     - partition: 30.3 mW and 0.68% drop on the unmuted workload at sign-off (estimates), slice open
+     - partition: 30.3 mW and 0.68% drop on the unmuted workload at sign-off; slice: 249.5 mW and 0.70% at sign-off (estimates)
    * - R8
      - A one-cycle running maximum (a magnitude and four compare-and-select
        levels) takes about 1.27 ns at the slow corner, against 913 ps.
@@ -96,7 +96,7 @@ specification. The status column is filled in as the covering runs pass.
        the last beat, so the first estimate leaves at edge 33 of 36.
      - placed timing of the top at the slow corner with scan, clock gates,
        OCV and uncertainty, and the bench's latency figure
-     - closed: latency 33, and the slice placed with +173 ps of setup slack at SS (+125.8 ps after global route)
+     - closed: latency 33, and setup passes at the routed slice's sign-off run (+14.3 ps at SS)
    * - R9
      - With one source point per bump, the top's drop reads about 2.5 to
        2.7% against its 2.0% share, and back-to-back macro stacks concentrate
@@ -107,7 +107,7 @@ specification. The status column is filled in as the covering runs pass.
        still missed, the split between the levels is reconsidered, never the
        3% total.
      - the top's IR estimate at the floorplan and its IR check at sign-off
-     - floorplan estimate 1.16% against 2.0% (an estimate), sign-off run open
+     - closed: 0.70% on VSS and 0.56% on VDD at the slice's sign-off run against 2.0% (estimates), 1.22% at the floorplan
    * - R10
      - Four 23x16 row-scale multipliers need about 9,100 cells against 3,500
        budgeted, and one stage misses the period at about 1.1 ns.

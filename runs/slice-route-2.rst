@@ -62,4 +62,150 @@ removes every supply stack within 0.3 um of an M6 pin, two in all (east and
 west edge), rips up the nets that the router's report names or that have a pin
 within 1 um of a violation, and routes them again. It left 0 violations.
 
-FINAL_RESULTS
+Timing repair stage
+-------------------
+
+The first final report, with extracted parasitics, and the first whole
+sign-off run on it showed four faults that the flow's repair had not seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Found
+     - Cause
+   * - ``test_mode`` at 1.39 ns slew, 94 pins over 320 ps at SS
+     - The flow's SDC holds ``test_mode`` by case analysis, so repair left
+       its net, which reaches all eight partitions and the four reset
+       synchronizers, without a buffer.
+   * - Lockup latch clocks at 244 ps slew at TT
+     - Each latch hung on the net of the next partition's clock pin, up to
+       40 um away along the partition's edge.
+   * - ``scan_out[8]`` driven straight from a flop
+     - The config chain was stitched to the port after placement had
+       buffered the ports.
+   * - Hold at FF down to -6.1 ps, 70 endpoints
+     - Shift paths between the ingress ring's gated slot trees, whose
+       arrivals differ by about 100 ps.
+
+The repair stage (flow/beq_slice/eco_timing.tcl) reads the final database and
+SPEF, buffers ``scan_out[8]``, gives each partition's eight entry latches one
+clock buffer, repairs slew and capacitance with the case analysis on
+``test_mode`` lifted (20 cells resized, 13 buffers), repairs hold with a 5 ps
+margin (194 delay cells), legalizes only new and resized cells and routes the
+230 changed nets again. The router ended with 0 violations, and the final stage
+ran again.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 335.340 x 339.930 um, channels 2.196 um
+   * - Top cells after the repair stage
+     - 15,394 (3,064 core and 451 config registers, 64 lockup latches, about
+       3,200 hold delay cells)
+   * - Setup, sign-off
+     - passes at SS, TT and FF in both modes, worst +14.3 ps at SS on a
+       lockup latch that borrows
+   * - Hold, sign-off
+     - misses on ``g_part[7].u_part/res_data[20]`` to
+       ``u_spine/ret_data[188]`` by 3.8 ps at SS and 9.3 ps at FF (2 to 3
+       endpoints of 8,040)
+   * - Slew, sign-off
+     - 38 pins over 320 ps at SS, worst 357 ps at a mid-spine driver; clock
+       slew 92 ps at TT against 60 ps at 31 of 3,515 clock pins
+   * - Static IR drop, sign-off
+     - 0.56% on VDD and 0.70% on VSS against 2.0%, on the unmuted workload
+       with the bumps as pad footprints (an estimate, since the banks have a
+       typical view only)
+   * - Flat timing (``make flat-timing``)
+     - setup passes in both modes at SS and FF; hold -18.9 ps at SS and
+       -19.7 ps at FF at the spine's return registers, and -6.2 ps at FF
+       inside partition 5
+   * - Scan shift (``make scan-shift-slice``)
+     - PASS on the routed netlist before the repair stage: 9 chains, 18,451
+       flops, 8 lockup latches on each core chain, 4,518 cycles in 84 minutes
+   * - Four-state (``make fourstate-netlist``)
+     - PASS on the routed netlists of both levels
+
+The worst path of each mode and corner at both levels is in
+runs/excerpts/worst_paths.txt, flat timing in
+runs/excerpts/beq_slice_flat_timing.txt, and the targets that the sign-off
+command does not measure in runs/excerpts/beq_slice_final_targets.txt.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/beq_slice.toml`` ran whole on the repaired database (54
+minutes, 8 threads) and gave SIGNOFF FAIL. Most failures were rows of
+signoff/pending under which nothing failed any more, and those rows are gone.
+A second run of the cheap checks (structure, crossings, placement, grid,
+levels, record) after the settings below passes all but record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Check
+     - Verdict
+     - Figure or reason
+   * - lock, size, design, bench, coverage, mutants, goals
+     - pass
+     - 11,291 cells at synthesis, 222,479 in all levels; latency 33
+   * - placement, grid, macros, routing, parasitics, corners, lvs
+     - pass
+     - LVS traces the top's metal to the cells' and partitions' pins
+   * - sdc, constrained, exceptions, gatesim, crossings, levels
+     - pass
+     - crossings and levels after the settings below
+   * - power
+     - pass
+     - 249.5 mW, of which 242.7 mW in the eight partitions (an estimate)
+   * - ir
+     - pass
+     - 0.70% on VSS and 0.56% on VDD against 2.0% (an estimate)
+   * - structure
+     - pass
+     - after packet bits 55:40 were listed as unread inputs
+   * - slack
+     - open
+     - setup +14.3 ps at SS; hold -3.8 ps at SS, -9.3 ps at FF
+   * - electrical
+     - open
+     - 38 pins over the 320 ps slew limit at SS
+   * - clocks
+     - open
+     - clock slew 92 ps at TT at 31 pins against 60 ps; skew 245 ps
+   * - equiv, rtl
+     - open
+     - 56 partition scan_in pins behind lockup latches differ
+   * - drc
+     - open
+     - 480 V7 spacing and 176 V7 width markers where two grids' via arrays
+       meet near x = 81.3 um; 232 of 1,156 windows were checked
+   * - record
+     - open
+     - no recorded run, since figures are not final
+
+The settings changed after the run: the shift mode's reset crossing entry went,
+since shift now holds both resets released by case analysis, and the
+partitions' scan_in pins could not be named under ``[[inserted]]`` ports (the
+command takes only top ports there).
+
+What comes next
+---------------
+
+- A second pass of the repair stage, or a larger hold margin at the tree,
+  for the last hold misses, and buffering of the mid-spine broadcast for its
+  slew.
+- The lockup latch of each chain inside the partition, after its last flop,
+  so that the top's wiring equals the RTL and the functional comparison
+  closes. That needs a build of the partition.
+- A hold margin of 25 ps in the partition, since flat timing reads its hold
+  14 ps worse than the partition alone.

@@ -46,10 +46,12 @@ straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 | Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um, channels 2.196 um | slice-route-2, `make targets-slice` |
 | Top global-route overflow | none | 0 | slice-grt-7 |
 | Top detailed route | no violations | 0, after the repair stages | slice-route-2 |
-| Top setup, every corner | no negative slack | passes; latches borrow up to 66 ps | slice-route-2, sign-off |
+| Top setup, every corner | no negative slack | +14.3 ps at SS, lockup latches borrowing | slice-route-2, sign-off |
 | Top hold, every corner | no negative slack | misses by 3.8 ps at SS and 9.3 ps at FF, 2 to 3 endpoints (open) | slice-route-2, sign-off |
 | Top slew | 320 ps data, 60 ps clock at TT | 38 data pins up to 357 ps, 31 clock pins up to 92 ps (open) | slice-route-2, sign-off |
-| Top static IR drop | 2.0% of the 3% | passes (estimate) | slice-route-2, sign-off |
+| Top static IR drop | 2.0% of the 3% | 0.70% VSS, 0.56% VDD (estimate) | slice-route-2, sign-off |
+| Slice power, unmuted workload | reported | 249.5 mW, 242.7 of it in the partitions (estimate) | slice-route-2, sign-off |
+| Top DRC | no violations | 480 V7 spacing and 176 V7 width markers where two grids meet (open) | slice-route-2, sign-off |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, open checks in signoff/pending | slice-route-2 |
 | Flat timing across both levels | no negative slack | setup passes; hold -18.9 ps at SS and -19.7 ps at FF (open) | `make flat-timing`, slice-route-2 |
 | Scan shift, routed top | every chain flushes | 9 chains, 18,451 flops, PASS | `make scan-shift-slice` on the routed netlist |
@@ -76,9 +78,10 @@ again with the current bench).
 
 Open: the slice `beq_slice` is routed with GDS, and its whole sign-off run
 gives SIGNOFF FAIL. signoff/pending lists each open check with its figure: a
-few hold misses and slew misses after the repair stage, the functional
-comparison of the partitions' scan_in pins behind the lockup latches, and the
-record. Flat timing across both levels runs and shows hold misses of up to
+few hold misses and slew misses after the repair stage, V7 spacing where the
+spine's grid meets a partition's grid, the functional comparison of the
+partitions' scan_in pins behind the lockup latches, and the record. Every
+other check passes, among them LVS, IR drop and the crossings. Flat timing across both levels runs and shows hold misses of up to
 19.7 ps. The design is not signed off.
 
 The outline of the top is 335.340 x 339.930 um (113,992 um2). Each partition
@@ -92,8 +95,8 @@ Floorplan gives the derivation.
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
 It runs the model's self-test, checks that the committed test cases match their
-generator, runs the four-state reset check and the reset probe, runs the function sign-off (bench,
-coverage, mutants) at both levels, takes the partition through placement with
+generator, runs the four-state reset check and the reset probe, runs the
+function sign-off (bench, coverage, mutants) at both levels, takes the partition through placement with
 its floorplan and scan checks (including the checks that must fail on broken
 inputs), and runs the early sign-off on the placed partition.
 

@@ -19,9 +19,10 @@ signoff:
 	$(MAKE) scan-shift-slice DB=$(SLICE_FINAL)/6_final.odb SCAN_PART_DB=$(PART_FINAL)/6_final.odb
 	$(MAKE) flat-timing
 	$(MAKE) targets-part targets-slice
+	$(MAKE) slice-abstract
 	$(MAKE) handoff
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level
+# GDS, LEF, Liberty for each corner (make slice-abstract for the top), netlist, SPEF and SDC of each level
 handoff:
 	mkdir -p $(HANDOFF)/beq_part $(HANDOFF)/beq_slice
 	cp $(PART_FINAL)/6_final.gds $(HANDOFF)/beq_part/beq_part.gds
@@ -33,5 +34,7 @@ handoff:
 	cp $(SLICE_FINAL)/6_final.gds $(HANDOFF)/beq_slice/beq_slice.gds
 	cp $(SLICE_FINAL)/6_final.v $(HANDOFF)/beq_slice/beq_slice.v
 	cp $(SLICE_FINAL)/6_final.spef $(HANDOFF)/beq_slice/beq_slice.spef
+	cp $(SLICE_FINAL)/beq_slice.lef $(SLICE_FINAL)/beq_slice_slow.lib $(SLICE_FINAL)/beq_slice_fast.lib \
+		$(SLICE_FINAL)/beq_slice_typical.lib $(HANDOFF)/beq_slice/
 	cp constraints/beq_slice_func.sdc constraints/beq_slice_shift.sdc $(HANDOFF)/beq_slice/
 	@echo "handoff: views in $(HANDOFF)"

@@ -37,7 +37,7 @@ SLICE_SESSION := env FLOW_HOME=$(FLOW_HOME) SLICE_RESULTS=$(SLICE_RESULTS) SLICE
 # Targets
 # Each report's whole log stays in SLICE_WORK, and a failing session fails its target.
 .PHONY: slice-synth slice-floorplan slice-place slice-ir-estimate slice-clean slice-cts slice-clock slice-grt \
-	slice-route slice-eco slice-final slice-signoff slice-image-routed
+	slice-route slice-eco slice-final slice-abstract slice-signoff slice-image-routed
 
 $(SLICE_WORK)/beq_part.lef: $(PART_ABSTRACT_LEF) flow/beq_slice/part_lef.py
 	mkdir -p $(SLICE_WORK)
@@ -114,6 +114,16 @@ slice-final: slice-eco
 
 slice-image-routed:
 	$(PYTHON) flow/common/routed_image.py $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/routed.png 1000 1000
+
+# Views of the routed top for the chip, one corner a session, each with the partitions' view of that corner
+slice-abstract:
+	for corner in slow fast typical; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_RESULTS=$(SLICE_RESULTS) DESIGN_NAME=beq_slice \
+		ABSTRACT_SDC=constraints/beq_slice_func.sdc ABSTRACT_BLOCK_LIB=$(PART_RESULTS)/beq_part_@CORNER@.lib \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+		$(SLICE_SESSION) flow/common/write_abstract.tcl > $(SLICE_WORK)/abstract_$$corner.log || exit 1; \
+	done
+	grep -h "FLW-093" $(SLICE_WORK)/abstract_*.log
 
 slice-signoff:
 	$(SIGNOFF) run signoff/beq_slice.toml --out $(BUILD)/signoff/beq_slice_full -j $(SLICE_NUM_CORES)

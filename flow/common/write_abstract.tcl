@@ -16,6 +16,10 @@ foreach vt {LVT SLVT} {
   }
 }
 read_liberty $::env(PLATFORM_LIB_DIR)/fakeram_256x64.lib
+# A level built on hardened partitions reads their view of the same corner.
+if {[info exists ::env(ABSTRACT_BLOCK_LIB)]} {
+  read_liberty [string map [list @CORNER@ $corner] $::env(ABSTRACT_BLOCK_LIB)]
+}
 read_db $result_dir/$source.odb
 
 # Constraints without the input driving cell

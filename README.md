@@ -117,6 +117,7 @@ inputs), and runs the early sign-off on the placed partition.
 | `make scan-shift-part`, `scan-shift-slice` | a pattern flushed through every scan chain of a netlist |
 | `make flat-timing` | the top timed with its partitions flat, in both modes at both corners |
 | `make targets-part`, `targets-slice` | the targets that the sign-off command does not measure |
+| `make slice-abstract` | the routed top's LEF and its Liberty for each corner, one corner a session |
 | `make signoff`, `handoff` | every level from a clean checkout to GDS with the command and the own checks, then the hand-off views |
 
 `build/` holds every result and is never committed. It may be a link to a

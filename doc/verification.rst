@@ -147,7 +147,7 @@ The project's own checks
        chain from its ``scan_in`` to its ``scan_out`` and flushes a walking
        one and a pseudo-random pattern through all chains at once. It passes
        on both placed levels, on the routed partition, and on the routed top
-       before its timing repair stage (8 chains of 234 or 235 flops in the
+       before and after its timing repair stage (8 chains of 234 or 235 flops in the
        partition, 8 core chains of about 2,250 flops with eight lockup latches
        each and the 447-flop config chain at the top). ``make scan-shift-bad``
        shows it failing on broken netlist copies. The top's run takes about 85

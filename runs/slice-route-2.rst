@@ -129,8 +129,9 @@ Results
        -19.7 ps at FF at the spine's return registers, and -6.2 ps at FF
        inside partition 5
    * - Scan shift (``make scan-shift-slice``)
-     - PASS on the routed netlist before the repair stage: 9 chains, 18,451
-       flops, 8 lockup latches on each core chain, 4,518 cycles in 84 minutes
+     - PASS on the final netlist and on the routed netlist before the repair
+       stage: 9 chains, 18,451 flops, 8 lockup latches on each core chain,
+       4,518 cycles in 88 and 84 minutes
    * - Four-state (``make fourstate-netlist``)
      - PASS on the routed netlists of both levels
 

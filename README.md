@@ -54,7 +54,7 @@ straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 | Top DRC | no violations | 480 V7 spacing and 176 V7 width markers where two grids meet (open) | slice-route-2, sign-off |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, open checks in signoff/pending | slice-route-2 |
 | Flat timing across both levels | no negative slack | setup passes; hold -18.9 ps at SS and -19.7 ps at FF (open) | `make flat-timing`, slice-route-2 |
-| Scan shift, routed top | every chain flushes | 9 chains, 18,451 flops, PASS | `make scan-shift-slice` on the routed netlist |
+| Scan shift, routed top | every chain flushes | 9 chains, 18,451 flops, PASS | `make scan-shift-slice` on the final netlist of slice-route-2 |
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist` |
 
 Run names refer to runs/runs.rst, which lists every run with its stage,
@@ -121,7 +121,7 @@ inputs), and runs the early sign-off on the placed partition.
 | `make signoff`, `handoff` | every level from a clean checkout to GDS with the command and the own checks, then the hand-off views |
 
 `build/` holds every result and is never committed. It may be a link to a
-folder elsewhere. `make ci` took about 40 minutes from a clean checkout on a
+folder elsewhere. `make ci` took about 30 minutes from a clean checkout on a
 shared 15-core machine, most of it the partition's flow and the mutants.
 Note that `make ci` writes the partition's views from its placement, over the
 routed ones that `make part-abstract` writes in the same folder.

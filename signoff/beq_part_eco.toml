@@ -50,6 +50,11 @@ what = "unread_input"
 names = ["wr_addr[8]", "wr_addr[9]"]
 reason = "write address bits 9:8 are ignored by the specification's partition address map"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that end the partition's eight scan chains, on the partition's own clock"
+
 # Results of the layout ECO, written beside the base revision's (make part-eco)
 [files]
 synth = "build/beq_part/results/asap7/beq_part/eco/1_2_yosys.v"

@@ -213,31 +213,55 @@ The ASAP7 scan flop has only an inverted output, so a bit's polarity at
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the routed levels into
-``build/handoff/beq_part/`` and ``build/handoff/beq_slice/``, and ``make
-signoff`` ends with it. The ECO revision will add ``beq_part_eco`` and
-``beq_slice_eco`` beside them.
+``make handoff`` copies the views of both revisions into ``build/handoff/``,
+one folder a revision (``base`` for the frozen design, ``eco`` for the design
+with the exact-product mask) and in each one folder a level (``beq_part`` and
+``beq_slice``). ``make signoff`` ends with it, and ``manifest.sha256`` in the
+hand-off folder lists every file with its checksum. The chip needs only the
+``beq_slice`` views. The partition's views are delivered so that the slice can
+be timed and checked flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 40 40
 
    * - View
-     - Content
-   * - GDS
-     - layout of the slice with its partitions and macros
-   * - LEF
-     - abstract with outline, pins on M4 and M6 at the spine, M9 supply
-       straps and blockages
-   * - Liberty
-     - one file for each corner (SS, TT and FF), each written in a session
-       with that corner alone
-   * - netlist
-     - Verilog of the routed slice
-   * - SPEF
-     - parasitics for each corner
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - Made from
+     - Rests on
+   * - ``NAME.gds``
+     - the flow's final stage, merged with the cells', the banks' and (for
+       the slice) the partitions' layout
+     - the platform's bank layout, which is an abstract
+   * - ``NAME.lef``
+     - ``write_abstract_lef`` on the routed database
+     - the partition's copy has M6 opened above its signal pins (below)
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - ``write_timing_model`` on the routed database with its extracted
+       parasitics, one corner a session, with the check and arrival
+       corrections of ``flow/common/view_arcs.tcl``
+     - the banks' typical-only Liberty for paths into and out of the banks,
+       which makes those figures estimates
+   * - ``NAME.v``
+     - the routed netlist
+     -
+   * - ``NAME.spef``
+     - the flow's extraction of the routed database at the typical RC corner
+     - the platform's extraction rules, one RC corner for every PVT corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - ``constraints/``, as signed off
+     -
+
+``write_abstract_lef`` covers each layer that the partition uses with one
+obstruction over the whole block, its pins included, and the router then finds
+no access point on any partition pin. The top therefore reads a copy with M6
+opened 0.192 um to each side of every signal pin over the pin band
+(``flow/beq_slice/part_lef.py``), and the hand-off ships that copy. The slice's
+own LEF is written the same way and ships as written. No chip-level route has
+been tried to its pins, so the chip team should expect to open it likewise.
+
+The ECO revision's views are made by the same steps from the patched
+databases, and its partition views are those of the patched partition, which
+is placed eight times as the base one is.
 
 The platform's macro Liberty is typical only. Every port of the slice meets a
 top-level register without passing a macro, so the slice's Liberty views do

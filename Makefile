@@ -107,8 +107,9 @@ part-clock:
 	grep -h "^Corner\|latency$$\|skew$$" $(PART_WORK)/clock_$(CLOCK_STAGE).txt
 
 # Sign-off of the routed partition
+PART_SIGNOFF_CORES ?= $(NUM_CORES)
 part-signoff:
-	$(SIGNOFF) run signoff/beq_part.toml --out $(BUILD)/signoff/beq_part_full -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/beq_part.toml --out $(BUILD)/signoff/beq_part_full -j $(PART_SIGNOFF_CORES)
 
 # Abstract views for the top, from the database named by ABSTRACT_SOURCE, one corner a session
 ABSTRACT_SOURCE ?= 6_final

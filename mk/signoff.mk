@@ -6,45 +6,58 @@ SLICE_FINAL := $(BUILD)/beq_slice/results/asap7/beq_slice/base
 PART_ECO_FINAL := $(BUILD)/beq_part/results/asap7/beq_part/eco
 SLICE_ECO_FINAL := $(BUILD)/beq_slice/results/asap7/beq_slice/eco
 
-.PHONY: signoff signoff-base signoff-eco part-eco-signoff slice-eco-signoff slice-eco-abstract handoff
+.PHONY: signoff signoff-part-checks signoff-slice-build signoff-part-eco signoff-slice-checks signoff-slice-eco \
+	signoff-eco-checks part-eco-signoff slice-eco-signoff slice-eco-abstract handoff
 
-# The partition first, since the top is built on its routed views, and the base revision before the ECO, which
-# patches its routed databases. Each step stops the run on a failure, which is then the next work. A check listed
-# in signoff/pending does not stop it.
-signoff: signoff-base signoff-eco
-	$(MAKE) handoff
-
-signoff-base:
+# The partition first, since the top is built on its routed views, and the base revision's layout before the ECO,
+# which patches it. Independent branches then run side by side, with thread counts that add up to 15 cores. Each
+# step stops the run on a failure, which is then the next work. A check listed in signoff/pending does not stop it.
+signoff:
 	$(MAKE) part-final
 	$(MAKE) part-abstract ABSTRACT_SOURCE=6_final
-	$(MAKE) part-signoff
-	$(MAKE) slice-final
-	$(MAKE) slice-signoff
-	$(MAKE) fourstate fourstate-netlist
+	$(MAKE) -j 3 signoff-slice-build signoff-part-checks signoff-part-eco
+	$(MAKE) -j 3 signoff-slice-checks signoff-slice-eco
+	$(MAKE) signoff-eco-checks
+	$(MAKE) handoff
+
+signoff-slice-build:
+	$(MAKE) slice-final SLICE_NUM_CORES=8
+
+signoff-part-checks:
+	$(MAKE) part-signoff PART_SIGNOFF_CORES=4
 	$(MAKE) scan-shift-part DB=$(PART_FINAL)/6_final.odb
+	$(MAKE) targets-part
+
+signoff-part-eco:
+	$(MAKE) part-eco NUM_CORES=3
+	$(MAKE) part-eco-signoff PART_SIGNOFF_CORES=3
+	$(MAKE) scan-shift-part DB=$(PART_ECO_FINAL)/6_final.odb SCAN_WORK=$(BUILD)/scanshift_eco
+
+signoff-slice-checks:
+	$(MAKE) slice-signoff SLICE_SIGNOFF_CORES=6
+	$(MAKE) fourstate fourstate-netlist
 	$(MAKE) scan-shift-slice DB=$(SLICE_FINAL)/6_final.odb SCAN_PART_DB=$(PART_FINAL)/6_final.odb
 	$(MAKE) flat-timing
-	$(MAKE) targets-part targets-slice
+	$(MAKE) targets-slice
 	$(MAKE) slice-abstract
 
-signoff-eco:
-	$(MAKE) part-eco
-	$(MAKE) part-eco-signoff
-	$(MAKE) slice-eco-layout
-	$(MAKE) slice-eco-signoff
+signoff-slice-eco:
+	$(MAKE) slice-eco-layout SLICE_NUM_CORES=6
+	$(MAKE) slice-eco-signoff SLICE_SIGNOFF_CORES=6
 	$(MAKE) eco-budget
+
+signoff-eco-checks:
 	$(MAKE) fourstate-netlist NETLIST_PART=$(PART_ECO_FINAL)/6_final.v NETLIST_SLICE=$(SLICE_ECO_FINAL)/6_final.v
-	$(MAKE) scan-shift-part DB=$(PART_ECO_FINAL)/6_final.odb SCAN_WORK=$(BUILD)/scanshift_eco
 	$(MAKE) scan-shift-slice DB=$(SLICE_ECO_FINAL)/6_final.odb SCAN_PART_DB=$(PART_ECO_FINAL)/6_final.odb \
 		SCAN_WORK=$(BUILD)/scanshift_eco
 	$(MAKE) flat-timing FLAT_PART_RESULTS=$(PART_ECO_FINAL) FLAT_SLICE_RESULTS=$(SLICE_ECO_FINAL) FLAT_WORK=$(BUILD)/flat_eco
 	$(MAKE) slice-eco-abstract
 
 part-eco-signoff:
-	$(SIGNOFF) run signoff/beq_part_eco.toml --out $(BUILD)/signoff/beq_part_eco_full -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/beq_part_eco.toml --out $(BUILD)/signoff/beq_part_eco_full -j $(PART_SIGNOFF_CORES)
 
 slice-eco-signoff:
-	$(SIGNOFF) run signoff/beq_slice_eco.toml --out $(BUILD)/signoff/beq_slice_eco_full -j $(SLICE_NUM_CORES)
+	$(SIGNOFF) run signoff/beq_slice_eco.toml --out $(BUILD)/signoff/beq_slice_eco_full -j $(SLICE_SIGNOFF_CORES)
 
 slice-eco-abstract:
 	$(MAKE) slice-abstract SLICE_RESULTS=$(SLICE_ECO_FINAL) PART_RESULTS=$(PART_ECO_FINAL) SLICE_WORK=$(SLICE_WORK)/eco

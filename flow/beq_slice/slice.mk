@@ -127,8 +127,9 @@ slice-abstract:
 	done
 	grep -h "FLW-093" $(SLICE_WORK)/abstract_*.log
 
+SLICE_SIGNOFF_CORES ?= $(SLICE_NUM_CORES)
 slice-signoff:
-	$(SIGNOFF) run signoff/beq_slice.toml --out $(BUILD)/signoff/beq_slice_full -j $(SLICE_NUM_CORES)
+	$(SIGNOFF) run signoff/beq_slice.toml --out $(BUILD)/signoff/beq_slice_full -j $(SLICE_SIGNOFF_CORES)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

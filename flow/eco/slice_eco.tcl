@@ -31,8 +31,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Netlists of both revisions
-# The partitions' scan inputs are left out, since the top's RTL joins the chains without the lockup latches that
-# the layout has between partitions.
+# The scan ports and the partitions' scan inputs are left out, since the flow stitches the chains after placement
+# and a synthesized netlist has none.
 set revision [odb::dbDatabase_create]
 odb::read_db $revision $::env(ECO_NETLIST)
 eco::load_model E [[$revision getChip] getBlock]

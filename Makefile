@@ -74,8 +74,10 @@ part-check-bad:
 	! (export PART_CONFIG=$(PART_BAD)/config.mk; $(PART_SESSION) scripts/check_placed.tcl)
 	@echo "part-check-bad: every broken input failed its check"
 
-# Clock tree, with the banks on the register tree and timing repaired against the built tree
-part-cts:
+# Clock tree, with the banks on the register tree and timing repaired against the built tree. It depends on the
+# placement target, so that a clean build synthesizes without SLVT and runs the placement checks: ORFS, asked for a
+# later stage, would otherwise synthesize with that stage's cell list.
+part-cts: part-place
 	$(PART_ORFS) DONT_USE_CELLS="$(ASAP7_DONT_USE)" cts
 	$(MAKE) part-clock CLOCK_STAGE=4_cts
 	grep -h "FLW-094\|^worst slack\|^tns\|Inserted\|hold buffers" $(PART_WORK)/logs/asap7/beq_part/base/4_1_cts.log

@@ -33,7 +33,8 @@
     "seconds": 40,
     "instance": "dut.g_part[0].u_part",
     "plusargs": ["+test=workload", "+test=sparse", "+test=swap +then=mask_swap", "+test=test_mode",
-      "+test=wthresh +then=mask", "+test=cfg_reset +then=mask_cfg_reset", "+test=core_reset +then=mask_core_reset",
+      "+test=wthresh +then=mask", "+test=cfg_reset +then=mask_cfg_reset,mask_cfg_pending",
+      "+test=core_reset +then=mask_core_reset,mask_core_pending",
       "+test=link_errors", "+test=edges", "+test=packets"]
   },
   "spec": "doc/specification.rst",

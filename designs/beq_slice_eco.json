@@ -62,8 +62,8 @@
       "+test=swap +then=mask_swap",
       "+test=test_mode",
       "+test=wthresh +then=mask",
-      "+test=cfg_reset +then=mask_cfg_reset",
-      "+test=core_reset +then=mask_core_reset",
+      "+test=cfg_reset +then=mask_cfg_reset,mask_cfg_pending",
+      "+test=core_reset +then=mask_core_reset,mask_core_pending",
       "+test=link_errors +then=short_tag",
       "+test=edges",
       "+test=packets",

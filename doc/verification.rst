@@ -135,8 +135,9 @@ three committed cases come out of the patched generator unchanged, which
 ``make eco-cases`` checks.
 
 The sign-off allows twelve runs, so each mask run follows a base run in the
-same entry. The other eight entries are the base runs, and ``packets`` also
-sends opcode 0x8 among the other packets.
+same entry (``+then=`` takes several tests, separated by commas). The other
+eight entries are the base runs, and ``packets`` also sends opcode 0x8 among
+the other packets.
 
 .. list-table::
    :header-rows: 1
@@ -149,22 +150,36 @@ sends opcode 0x8 among the other packets.
        traffic with every weight below T\ :sub:`w` = 200 and F = 224: user 5
        alone, then user 14 alone at F = 128 and T\ :sub:`w` = 64. Then 32
        packets that set and clear the mask, taken at 14 of the 16 phases of
-       the vector period, and for each partition both users and then its even
-       or its odd user alone. A mask written while no replay runs, which the
-       next vector uses. Three mask packets and every reserved opcode between
-       two reads of status register 0x04.
+       the vector period. They must include one that executes four edges
+       after a sixteenth beat, whose first vector is the one just completed,
+       and one that executes five edges after it, whose first vector is the
+       next. Then for each partition both users and then its even or its odd
+       user alone. A mask written while no replay runs, which the next vector
+       uses. Three mask packets and every reserved opcode between two reads of
+       status register 0x04.
    * - ``swap``, then ``mask_swap``
      - Mask packets right behind and ahead of bank swaps, row-scale writes and
        weight-threshold writes, in traffic and while idle, and behind
        loading-bank writes.
-   * - ``core_reset``, then ``mask_core_reset``
+   * - ``core_reset``, then ``mask_core_reset`` and ``mask_core_pending``
      - A core reset in traffic with the mask set. With F and T\ :sub:`w`
        written again and the mask not, every user is muted as without it. A
-       mask written after the release takes effect.
-   * - ``cfg_reset``, then ``mask_cfg_reset``
+       mask written after the release takes effect. Then ``mask_core_pending``
+       places a core reset between a mask's execution and its boundary. The
+       mask packet is sent two edges after a sixteenth beat in back-to-back
+       traffic, so that it executes inside a replay and waits at least twelve
+       edges. After the release no user shows the lost mask. The step is then
+       repeated with a second mask packet queued behind the lost one, which
+       survives the reset and is in force from the first vector after the
+       release.
+   * - ``cfg_reset``, then ``mask_cfg_reset`` and ``mask_cfg_pending``
      - A config reset alone in traffic with the mask set. The vectors taken
        after the release still use the mask, and a mask written after the
-       release takes effect.
+       release takes effect. Then ``mask_cfg_pending`` places a config reset
+       between a mask's execution and its boundary, with a second mask packet
+       queued behind it. The waiting mask goes out at its boundary while the
+       packet FIFO is in reset and is in force from its first vector on, and
+       the queued packet is discarded.
 
 Each vector must match one mask value for all its users and beats, and the
 value changes once per packet, as for the weight threshold. A step of a mask
@@ -172,25 +187,48 @@ run also fails when it shows nothing: every user whose bit the step changed
 needs an estimate, among the vectors that surely use the new mask, that
 differs from its estimate under the mask before it. After a core reset the
 mask before is the one that the reset cleared. Because a held swap, threshold
-or mask holds back the packets behind it, the bench's model takes a packet
-behind one of them to be surely in force 20 edges after the one ahead of it,
-rather than a fixed 32 edges after it was taken.
+or mask holds back the packets behind it, the bench's model takes a weight
+threshold or swap behind one of them to be surely in force 20 edges after the
+one ahead of it, rather than a fixed 32 edges after it was taken.
 
-Two cases are not checked. The bench sees the edge at which a packet is taken
-at the config port, not the edge x at which it executes, so it accepts a new
-mask on either of the two vectors around the boundary instead of naming the
-first one (the first whose sixteenth beat is sampled at x−4 or later). Nor
-can it place a reset between a mask's execution and its boundary, so the
-specification's outcome there (lost at a core reset, completed across a
-config reset) has no run.
+The bench names the first vector that uses each new mask. It follows the
+decoder edge by edge from what it sees at the ports: the config edge at which
+each packet is taken, the reset ports, the response handshakes and the
+vectors it sends. A packet taken at a config edge reaches the decoder through
+the packet FIFO's two-flop pointer synchronizer and its registered read word,
+so it can execute at the fourth core edge after that config edge at the
+earliest. It executes later while the read word holds an earlier packet, while
+a held swap, weight threshold or mask waits for its boundary, while a status
+read finds the response FIFO full (the bench counts the responses that the
+config side has loaded), and while either reset holds the decoder or the FIFO.
+For each mask packet this gives the edge x at which it executes. A vector
+whose sixteenth beat is sampled at x−4 or later must use the new mask, and
+every earlier one the mask before it, so a mask applied one vector early or
+late fails the run. The same derived decoder tells the two reset runs whether
+their reset fell between the mask's execution and its boundary, and they fail
+if it did not.
 
-``make eco-bench-bad`` builds the bench on five broken copies of the ECO RTL
+The derived decoder was compared once, at every core edge of all nineteen
+tests, with the decoder's own execute, pending, read-word, FIFO reset and
+response-room signals through a temporary hierarchical probe, and it matched
+everywhere. The probe is not kept, since the sign-off bench may not reach
+inside the design. Weight thresholds and swaps are still judged within the
+window of the base bench. The Python model has no timing and no config
+domain, so of these outcomes it covers only a mask cleared by a core reset,
+which its self-test checks (``make eco-model-test``).
+
+``make eco-bench-bad`` builds the bench on eight broken copies of the ECO RTL
 and sees each fail its run: mask flops kept through a core reset
 (``mask_core_reset``), the neighbour's mask bit (``mask``), the mask sent at
 once instead of at the boundary (``mask``), opcode 0x8 still counted as
-reserved (``packets``), and the next packet executed while a mask waits
-(``mask_swap``). The same target runs the four mask runs and ``packets`` on
-the frozen RTL, and each fails.
+reserved (``packets``), the next packet executed while a mask waits
+(``mask_swap``), a mask held per vector from beat 0, so that a mask arriving
+with a beat 0 reaches the next vector (``mask``), a waiting mask kept through
+a core reset (``mask_core_pending``), and a config reset taken by the decoder
+for a replay boundary (``mask_cfg_pending``). The earlier bench, which
+accepted a new mask on either of the two vectors around the boundary, passed
+the ``mask`` run on the copy with the late mask. The same target runs the six
+mask runs and ``packets`` on the frozen RTL, and each fails.
 
 The ECO partition's configuration also runs ``tests/units/beq_part_reset_tb.sv``
 as an extra bench. It drives the partition alone with one-cycle core resets at
@@ -201,6 +239,13 @@ no legal reset at the slice's ports can show. An extra bench counts for
 coverage and mutants but not at a release, where the figures of the design's
 own bench bind.
 
+The figures below come from ``make function-slice-eco`` and ``make
+function-part-eco`` with ``ECO_SIGNOFF_CORES=2``, run after the bench began
+to name each mask's first vector and gained the two reset runs. Both gave
+SIGNOFF PARTIAL with every check that they ran passing, and ``make
+eco-bench-bad`` passed with them (18 minutes for nine bench builds on a loaded
+machine).
+
 .. list-table:: Function sign-off of the ECO revision (``--only lock,design,bench,coverage,mutants``)
    :header-rows: 1
    :widths: 16 20 20 44
@@ -210,11 +255,11 @@ own bench bind.
      - Lines, branches
      - Mutants
    * - ``beq_slice_eco``
-     - 12 of 12 runs pass, 16 cycles a vector, latency 33
+     - 12 of 12 runs (19 tests, 6.4 s) pass, 16 cycles a vector, latency 33
      - 401 of 401, 154 of 154
      - 30 of 30 drawn, 20 of 20 control
    * - ``beq_part_eco``
-     - 10 of 10 runs pass
+     - 10 of 10 runs (16 tests, 5.1 s) pass
      - 118 of 118, 46 of 46
      - 30 of 30 drawn (29 by the design's own bench), 19 of 20 control
 

@@ -18,17 +18,19 @@
    // Edges of slack for the counter pipeline when bounding a counter read from below
    localparam int COUNTER_SLACK = 12;
  
-@@ -86,7 +90,9 @@
+@@ -86,7 +90,11 @@
      logic [15:0] scale [USERS];
      int weight_threshold;
      int fraction;
 +    logic [15:0] exact_mask;
      longint take_edge;
 +    longint sure_edge;
++    bit timed;
++    longint execute_edge;
      string cause;
    endclass
  
-@@ -118,8 +124,10 @@
+@@ -118,8 +126,10 @@
      int active_bank;
      int weight_threshold;
      int fraction;
@@ -39,7 +41,7 @@
      epoch epochs [$];
      int committed;
      response_record responses [$];
-@@ -150,7 +158,9 @@
+@@ -150,7 +160,9 @@
        return image;
      endfunction
  
@@ -50,7 +52,7 @@
        epoch e;
        e = new();
        if (new_image || epochs.size() == 0)
-@@ -161,7 +171,16 @@
+@@ -161,7 +173,18 @@
          e.scale[u] = scale[u][active_bank];
        e.weight_threshold = weight_threshold;
        e.fraction = fraction;
@@ -64,10 +66,12 @@
 +          e.sure_edge = boundary_sure_edge + BOUNDARY_EDGES;
 +        boundary_sure_edge = e.sure_edge;
 +      end
++      e.timed = 0;
++      e.execute_edge = -1;
        e.cause = cause;
        epochs.push_back(e);
      endfunction
-@@ -176,8 +195,10 @@
+@@ -176,8 +199,10 @@
        active_bank = 0;
        weight_threshold = 0;
        fraction = 0;
@@ -78,7 +82,7 @@
        push_epoch(edge_now, "core reset", 1);
        committed = epochs.size() - 1;
      endfunction
-@@ -212,7 +233,7 @@
+@@ -212,7 +237,7 @@
          OP_ROW_SCALE: scale[user][1 - active_bank] = data[15:0];
          OP_WEIGHT_THRESHOLD: begin
            weight_threshold = int'(data[7:0]);
@@ -87,7 +91,7 @@
          end
          OP_BEAM_THRESHOLD: begin
            fraction = int'(data[7:0]);
-@@ -220,7 +241,7 @@
+@@ -220,7 +245,7 @@
          end
          OP_BANK_SWAP: begin
            active_bank = 1 - active_bank;
@@ -96,13 +100,14 @@
          end
          OP_STATUS_READ: begin
            r = new();
-@@ -241,14 +262,18 @@
+@@ -241,14 +266,19 @@
            r.cause = $sformatf("status read of address 0x%02h", address);
            responses.push_back(r);
          end
 +        OP_EXACT_MASK: begin
 +          exact_mask = data[15:0];
 +          push_epoch(take_edge, $sformatf("exact-product mask %04h", exact_mask), 0, 1);
++          epochs[epochs.size() - 1].timed = 1;
 +        end
          default: reserved_count++;
        endcase
@@ -117,7 +122,7 @@
        logic [7:0] wi, wq, yi, yq;
        bit wi_below, wq_below, yi_below, yq_below;
        int p_ii, p_qq, p_iq, p_qi;
-@@ -257,8 +282,8 @@
+@@ -257,8 +287,8 @@
          wq = word[16*j+8 +: 8];
          yi = data[16*j +: 8];
          yq = data[16*j+8 +: 8];
@@ -128,7 +133,7 @@
          yi_below = magnitude(yi) < beam_threshold;
          yq_below = magnitude(yq) < beam_threshold;
          p_ii = (wi_below && yi_below) ? 0 : component(wi) * component(yi);
-@@ -280,16 +305,14 @@
+@@ -280,16 +310,14 @@
        for (int k = 0; k < BEATS; k++) begin
          if (!e.image.known[user][{tag, 4'(k)}])
            all_known = 0;
@@ -148,7 +153,7 @@
        largest = 0;
        for (int k = 0; k < BEATS; k++) begin
          for (int i = 0; i < 8; i++) begin
-@@ -297,18 +320,48 @@
+@@ -297,22 +325,72 @@
              largest = magnitude(beat[k][8*i +: 8]);
          end
        end
@@ -166,6 +171,7 @@
          result[u] = user_estimate(e, u, tag, beat, beam_threshold, all_known);
      endfunction
  
+-    // Epochs that a vector may have used, from the edges at which packets were taken
 +    // Users whose estimate of one vector differs between two masks, the epoch's other values alike
 +    function logic [15:0] mask_effect(epoch e, logic [3:0] tag, logic [63:0] beat [BEATS], logic [15:0] first,
 +                                      logic [15:0] second);
@@ -189,17 +195,41 @@
 +      return differs;
 +    endfunction
 +
-     // Epochs that a vector may have used, from the edges at which packets were taken
++    // Epochs that a vector may have used, from the edges at which packets were taken. A timed epoch is known by the
++    // edge x at which its packet executed, and exactly the vectors whose sixteenth beat is sampled at x-4 or later use
++    // it, so the range never crosses one.
      function void candidate_range(longint last_edge, output int low, output int high);
++      int in_force;
++      int not_yet;
        low = committed;
        high = committed;
++      in_force = committed;
++      not_yet = epochs.size();
        for (int i = committed; i < epochs.size(); i++) begin
 -        if (epochs[i].take_edge + EXECUTE_EDGES < last_edge)
 +        if (epochs[i].sure_edge < last_edge)
            low = i;
          if (epochs[i].take_edge <= last_edge + REPLAY_EDGES)
            high = i;
-@@ -417,13 +470,17 @@
++        if (epochs[i].timed && not_yet == epochs.size()) begin
++          if (epochs[i].execute_edge >= 0 && last_edge >= epochs[i].execute_edge - 4)
++            in_force = i;
++          else
++            not_yet = i;
++        end
+       end
++      if (low < in_force)
++        low = in_force;
++      if (high < in_force)
++        high = in_force;
++      if (low >= not_yet)
++        low = not_yet - 1;
++      if (high >= not_yet)
++        high = not_yet - 1;
+     endfunction
+ 
+   endclass
+@@ -417,13 +495,17 @@
        return packet(OP_STATUS_READ, $urandom, address, $urandom);
      endfunction
  
@@ -221,7 +251,7 @@
      // Weights of one bundle for every user; without full writes one weight low serves all 16 words of a user
 --- a/tb/beq_slice_tb.sv
 +++ b/tb/beq_slice_tb.sv
-@@ -113,6 +113,13 @@
+@@ -113,6 +113,45 @@
    longint vectors_ambiguous;
    longint vectors_in_window;
  
@@ -231,11 +261,68 @@
 +  logic [15:0] counted_mask;
 +  logic [15:0] previous_mask;
 +  bit [BEATS-1:0] mask_phases;
++  bit [BEATS-1:0] mask_execute_phases;
++
++  // Decoder as seen from the ports: packets in the crossing with the core edge from which the FIFO shows each, the
++  // read word, a held packet waiting for its boundary, the replays that set the boundaries, the reset synchronizers
++  // and the response FIFO's fill
++  typedef struct {
++    longint number;
++    logic [3:0] opcode;
++    longint visible;
++  } flight_record;
++
++  flight_record flight [$];
++  bit read_word_full;
++  bit decoder_waiting;
++  longint waiting_number;
++  longint beat0_edges [$];
++  bit [3:0] core_sync;
++  bit [3:0] cfg_sync_core;
++  bit [3:0] cfg_sync_cfg;
++  longint responses_pushed;
++  longint responses_synced;
++  longint response_loads [$];
++  longint held_numbers [$];
++  longint mask_execute_edge [longint];
++  longint mask_launch_edge [longint];
++  bit mask_lost [longint];
++  bit mask_launch_in_reset [longint];
++  int mask_epoch [longint];
++  longint masks_timed;
++  longint contrast_visible [USERS];
++  logic [15:0] contrast_mask;
++  bit contrast_on;
 +
    // Response checking
    bit response_waiting;
    logic [31:0] response_waiting_data;
-@@ -368,6 +375,7 @@
+@@ -243,6 +282,7 @@
+   always @(posedge core_clk) begin
+     core_edge++;
+     ingress_edge();
++    decoder_edge();
+     estimate_edge();
+     for (int c = 1; c < 4; c++)
+       counter_history[c][core_edge % 256] = counter_value[c];
+@@ -288,6 +328,7 @@
+       v.back_to_back = open_start_edge == previous_last_edge + 1;
+       previous_last_edge = core_edge;
+       pending.push_back(v);
++      beat0_edges.push_back(core_edge + 5);
+     end
+   endfunction
+ 
+@@ -307,6 +348,8 @@
+       index = int'(core_edge - (v.last_edge + LATENCY + 1));
+       if (index == 0) begin
+         model.candidate_range(v.last_edge, low, high);
++        if (high < low)
++          fail($sformatf("bench: no epoch fits the vector whose sixteenth beat was sampled at edge %0d", v.last_edge));
+         v.candidate.delete();
+         for (int e = low; e <= high; e++)
+           v.candidate.push_back(e);
+@@ -368,6 +411,7 @@
        end
        estimates_seen++;
        if (index == USERS - 1) begin
@@ -243,16 +330,127 @@
          if (v.candidate.size() > 1)
            vectors_ambiguous++;
          model.committed = v.candidate[0];
-@@ -381,6 +389,23 @@
+@@ -381,6 +425,134 @@
      end
    endfunction
  
++  // Number of the first core edge after a time
++  function automatic longint edge_after(longint t);
++    return (next_rise(1, t + 1) - longint'(core_period - core_period / 2)) / longint'(core_period) + 1;
++  endfunction
++
++  // A reset synchronizer as its clock's edges see the port: two flops that clear at once and two that follow them.
++  // Returns the held reset's value in the cycle before this edge (1 while in reset).
++  function automatic bit reset_step(inout bit [3:0] sync, input bit port_low);
++    bit held_reset;
++    held_reset = !sync[3];
++    sync[3] = sync[2];
++    sync[2] = port_low ? 1'b0 : sync[1];
++    sync[1] = port_low ? 1'b0 : sync[0];
++    sync[0] = !port_low;
++    return held_reset;
++  endfunction
++
++  // Response FIFO loads at the config port: the read word fills when valid is high after an edge at which it was low
++  // or handed over. The core side sees each load two core edges after it, through the pointer synchronizer.
++  always @(posedge cfg_clk) begin
++    bit valid_before;
++    bit ready_before;
++    bit in_reset;
++    valid_before = cfg_rsp_valid;
++    ready_before = cfg_rsp_ready;
++    in_reset = reset_step(cfg_sync_cfg, !cfg_rst_n);
++    #1;
++    if (!in_reset && cfg_rsp_valid && (!valid_before || ready_before))
++      response_loads.push_back(edge_after(longint'($time) - 1) + 1);
++  end
++
++  // One core edge of the decoder, from the values before the edge
++  function automatic void decoder_edge();
++    bit run;
++    bit fifo_reset;
++    bit boundary;
++    bit response_room;
++    bit execute;
++    run = !reset_step(core_sync, !core_rst_n);
++    fifo_reset = reset_step(cfg_sync_core, !cfg_rst_n);
++
++    // A beat other than beat 0 launched at this edge
++    while (beat0_edges.size() > 0 && beat0_edges[0] + BEATS - 1 < core_edge)
++      void'(beat0_edges.pop_front());
++    boundary = 1;
++    foreach (beat0_edges[i])
++      if (core_edge > beat0_edges[i] && core_edge < beat0_edges[i] + BEATS)
++        boundary = 0;
++
++    // Room in the response FIFO
++    while (response_loads.size() > 0 && response_loads[0] <= core_edge - 1) begin
++      void'(response_loads.pop_front());
++      responses_synced++;
++    end
++    response_room = !fifo_reset && responses_pushed - responses_synced < 4;
++
++    // Held packet
++    execute = read_word_full && run && !fifo_reset && !decoder_waiting
++              && (flight[0].opcode != OP_STATUS_READ || response_room);
++    if (decoder_waiting && !run) begin
++      if (mask_execute_edge.exists(waiting_number))
++        mask_lost[waiting_number] = 1;
++      decoder_waiting = 0;
++    end else if (decoder_waiting && boundary) begin
++      if (mask_execute_edge.exists(waiting_number)) begin
++        mask_launch_edge[waiting_number] = core_edge;
++        mask_launch_in_reset[waiting_number] = fifo_reset;
++      end
++      decoder_waiting = 0;
++    end
++
++    // Packet in the read word
++    if (execute) begin
++      if (flight[0].opcode == OP_EXACT_MASK) begin
++        mask_execute_edge[flight[0].number] = core_edge;
++        masks_timed++;
++        if (traffic_on)
++          mask_execute_phases[(core_edge - previous_last_edge) % BEATS] = 1;
++        if (mask_epoch.exists(flight[0].number))
++          model.epochs[mask_epoch[flight[0].number]].execute_edge = core_edge;
++      end
++      if (flight[0].opcode == OP_STATUS_READ)
++        responses_pushed++;
++      if (flight[0].opcode inside {OP_WEIGHT_THRESHOLD, OP_BANK_SWAP, OP_EXACT_MASK}) begin
++        decoder_waiting = 1;
++        waiting_number = flight[0].number;
++      end
++      void'(flight.pop_front());
++      read_word_full = 0;
++    end
++
++    // Next packet into the read word, once the synchronized write pointer shows it
++    if (fifo_reset) begin
++      flight.delete();
++      read_word_full = 0;
++      responses_pushed = 0;
++      responses_synced = 0;
++      response_loads.delete();
++    end else if (!read_word_full && flight.size() > 0 && flight[0].visible <= core_edge - 1) begin
++      read_word_full = 1;
++    end
++    if (!run)
++      beat0_edges.delete();
++  endfunction
++
 +  // Counts the users whose estimates of a vector differ between the mask in force and the one before it. After a core
-+  // reset the one before it is the mask that the reset cleared.
++  // reset the one before it is the mask that the reset cleared. A contrast mask, one that must not be in force, is
++  // counted the same way.
 +  function automatic void mask_count(vector_record v);
 +    epoch e;
 +    logic [15:0] differs;
 +    e = model.epochs[v.candidate[0]];
++    if (contrast_on) begin
++      differs = model.mask_effect(e, v.tag, v.beat, e.exact_mask, contrast_mask);
++      for (int u = 0; u < USERS; u++)
++        contrast_visible[u] += longint'(differs[u]);
++    end
 +    if (e.exact_mask != counted_mask) begin
 +      previous_mask = counted_mask;
 +      counted_mask = e.exact_mask;
@@ -267,16 +465,58 @@
    // Names a bundle whose weights would give the estimate seen, to tell a tag fault from a data fault
    function automatic string other_tag_match(vector_record v, int user);
      epoch e;
-@@ -454,6 +479,8 @@
+@@ -440,6 +612,7 @@
+   function automatic void take_packet(logic [63:0] packet);
+     pair_read r;
+     packets_taken++;
++    flight.push_back('{packets_taken, packet[63:60], edge_after(longint'($time)) + 1});
+     if (pair_mode) begin
+       if (packet[63:60] == OP_BEAM_THRESHOLD) begin
+         pair_fraction = packet[7:0];
+@@ -454,16 +627,27 @@
        end
        return;
      end
+-    if (hold_packets)
 +    if (packet[63:60] == OP_EXACT_MASK && traffic_on)
 +      mask_phases[(core_edge - previous_last_edge) % BEATS] = 1;
-     if (hold_packets)
++    if (hold_packets) begin
        held.push_back(packet);
-     else
-@@ -848,10 +875,10 @@
+-    else
+-      apply_packet(packet, core_edge);
++      held_numbers.push_back(packets_taken);
++    end else begin
++      apply_packet(packet, core_edge, packets_taken);
++    end
+   endfunction
+ 
+-  function automatic void apply_packet(logic [63:0] packet, longint take_edge);
++  function automatic void apply_packet(logic [63:0] packet, longint take_edge, longint number);
+     response_record r;
+     longint lower_edge;
++    int epochs_before;
++    epochs_before = model.epochs.size();
+     r = model.apply(packet, take_edge);
++    if (model.epochs.size() > epochs_before && model.epochs[model.epochs.size() - 1].timed) begin
++      mask_epoch[number] = model.epochs.size() - 1;
++      if (mask_execute_edge.exists(number))
++        model.epochs[model.epochs.size() - 1].execute_edge = mask_execute_edge[number];
++    end
+     if (r != null && r.counter != 0) begin
+       lower_edge = take_edge - COUNTER_SLACK;
+       if (lower_edge < 0)
+@@ -702,8 +886,9 @@
+ 
+   task automatic flush_held();
+     foreach (held[i])
+-      apply_packet(held[i], core_edge);
++      apply_packet(held[i], core_edge, held_numbers[i]);
+     held.delete();
++    held_numbers.delete();
+     hold_packets = 0;
+   endtask
+ 
+@@ -848,10 +1033,10 @@
    endtask
  
    // Runs one case of tests/cases: packets first, then the beats, against expected.hex and the model
@@ -289,7 +529,7 @@
      fd = $fopen({directory, "sizes.hex"}, "r");
      if (fd == 0)
        fail({"case file missing: ", directory, "sizes.hex"});
-@@ -1047,7 +1074,7 @@
+@@ -1047,7 +1232,7 @@
      send(stimulus::weight_threshold(10));
      // Reserved packets pad the count, so that the FIFO pointers stand at 6 (mod 16) after the six packets and the reads below
      while ((packets_taken + packet_queue.size()) % 16 != 8)
@@ -298,7 +538,15 @@
      wait_packets();
  
      // Six packets that change state if executed again
-@@ -1339,7 +1366,7 @@
+@@ -1084,6 +1269,7 @@
+       fail("response withdrawn between edges of cfg_clk after cfg_rst_n fell");
+     $display("config reset with %0d packets taken", packets_taken);
+     held.delete();
++    held_numbers.delete();
+     hold_packets = 0;
+     repeat (5)
+       @(posedge cfg_clk);
+@@ -1339,7 +1525,7 @@
          sum_q = 0;
          send(stimulus::weight_low(u, word[0][31:0]));
          for (int k = 0; k < BEATS; k++) begin
@@ -307,7 +555,7 @@
            send(stimulus::weight_high(u, {tags[t], 4'(k)}, word[k][63:32]));
          end
          if (sum_i != target_i || sum_q != target_q || !near_step(sum_i, factor[u]) || !near_step(sum_q, factor[u]))
-@@ -1402,7 +1429,7 @@
+@@ -1402,7 +1588,7 @@
  
    // Every packet type, reserved opcodes and addresses, and back-pressure on both config channels
    task automatic test_packets();
@@ -316,7 +564,7 @@
      int addresses [] = '{8'h08, 8'h09, 8'h0f, 8'h10, 8'h17, 8'h40, 8'h80, 8'h87, 8'hff};
      stimulus::registers(packet_queue);
      foreach (addresses[i])
-@@ -1414,6 +1441,7 @@
+@@ -1414,6 +1600,7 @@
      stimulus::scales(packet_queue, 0);
      foreach (reserved[i])
        send(stimulus::reserved(reserved[i]));
@@ -324,7 +572,7 @@
      stimulus::registers(packet_queue);
      send(stimulus::swap());
      send(stimulus::fraction(50));
-@@ -1671,6 +1699,218 @@
+@@ -1671,6 +1858,384 @@
      quiesce();
    endtask
  
@@ -390,6 +638,7 @@
 +
 +    // Set and cleared with the packet taken at every phase of the vector period
 +    mask_phases = '0;
++    mask_execute_phases = '0;
 +    earlier = mask_visible;
 +    for (int i = 0; i < 32; i++) begin
 +      wait_core(30 + $urandom_range(20));
@@ -404,6 +653,13 @@
 +    $display("mask packets taken at %0d of the %0d phases of the vector period", $countones(mask_phases), BEATS);
 +    if ($countones(mask_phases) < BEATS - 4)
 +      fail($sformatf("bench: mask packets taken at only %0d phases of the vector period", $countones(mask_phases)));
++
++    // Executed four edges after a sixteenth beat the mask goes out with that vector's beat 0, and five edges after it
++    // the mask waits for the next vector, so both sides of the boundary are named
++    $display("mask packets executed at %0d of the %0d phases of the vector period", $countones(mask_execute_phases),
++             BEATS);
++    if (!mask_execute_phases[4] || !mask_execute_phases[5])
++      fail("bench: no mask packet executed four or five edges after a sixteenth beat");
 +
 +    // Both users of each partition, then its even or its odd user alone
 +    for (int p = 0; p < 8; p++) begin
@@ -540,10 +796,168 @@
 +    stimulus::registers(packet_queue);
 +  endtask
 +
++  // Edges from this one to the next replay boundary, as far as the replays known now decide it
++  function automatic int edges_to_boundary();
++    bit covered;
++    for (int d = 1; d <= 5; d++) begin
++      covered = 0;
++      foreach (beat0_edges[i])
++        if (core_edge + d > beat0_edges[i] && core_edge + d < beat0_edges[i] + BEATS)
++          covered = 1;
++      if (!covered)
++        return d;
++    end
++    return 6;
++  endfunction
++
++  // A mask packet in back-to-back traffic that executes while the replay is in the middle of a vector, and if asked a
++  // second one queued behind it and held out of the model. Sent two edges after a sixteenth beat, the first executes
++  // four to seven edges later and waits at least twelve edges for its boundary. Returns once the packets are taken and
++  // the first has executed, at a core edge from which a reset can still fall before the boundary.
++  task automatic send_waiting_mask(logic [15:0] value, bit queue_behind, logic [15:0] behind, output longint number,
++                                   input int margin);
++    int waited;
++    wait_core(40);
++    do
++      @(posedge core_clk);
++    while ((core_edge - previous_last_edge) % BEATS != 2);
++    number = packets_taken + packet_queue.size() + 1;
++    send(stimulus::exact_mask(value));
++    wait_until_taken();
++    if (queue_behind) begin
++      hold_packets = 1;
++      send(stimulus::exact_mask(behind));
++      wait_until_taken();
++    end
++    waited = 0;
++    while (!mask_execute_edge.exists(number)) begin
++      @(posedge core_clk);
++      waited++;
++      if (waited > 200)
++        fail($sformatf("bench: mask packet %0d did not execute", number));
++    end
++    align_core_edge(300);
++    $display("mask %04h executed at core edge %0d, %0d edges after the last sixteenth beat, %0d or more edges before its boundary",
++             value, mask_execute_edge[number], mask_execute_edge[number] - previous_last_edge, edges_to_boundary());
++    if (mask_launch_edge.exists(number) || edges_to_boundary() < margin)
++      fail("bench: the mask's boundary comes too soon to place a reset before it");
++  endtask
++
++  // Contrast of a mask that must not be in force, over four vector periods
++  task automatic contrast_window(logic [15:0] absent, logic [15:0] in_force, string step);
++    contrast_mask = absent;
++    contrast_visible = '{default: 0};
++    contrast_on = 1;
++    wait_core(4 * BEATS);
++    contrast_on = 0;
++    if (counted_mask != in_force)
++      fail($sformatf("bench: %s: the vectors checked last used mask %04h, not %04h", step, counted_mask, in_force));
++    for (int u = 0; u < USERS; u++) begin
++      if (((absent ^ in_force) >> u) & 1 && contrast_visible[u] == 0)
++        fail($sformatf("bench: %s: no estimate of user %0d tells mask %04h from %04h", step, u, absent, in_force));
++    end
++  endtask
++
++  // Core reset from the next core edge that lies well clear of the config edges, released after five config cycles,
++  // with the thresholds written again after it
++  task automatic core_reset_pulse();
++    #(300);
++    assert_core_reset();
++    flush_held();
++    repeat (5)
++      @(posedge cfg_clk);
++    align_core_edge(300);
++    #(300);
++    release_core_reset(0);
++    send(stimulus::fraction(224));
++    send(stimulus::weight_threshold(200));
++    wait_until_taken();
++    wait_core(EXECUTE_EDGES + REPLAY_EDGES + BEATS);
++  endtask
++
++  // A core reset between a mask's execution and its boundary loses the mask, alone or with a mask packet queued
++  // behind it, which then executes after the release
++  task automatic test_mask_core_pending();
++    logic [3:0] tags [$] = '{4'h4, 4'ha};
++    longint earlier [USERS];
++    longint number;
++    mask_setup(tags);
++    send(stimulus::exact_mask(16'h00ff));
++    wait_packets();
++    start_traffic(STYLE_FULL);
++    wait_core(60);
++
++    // Alone: no mask after the release
++    earlier = mask_visible;
++    send_waiting_mask(16'hff00, 0, 16'h0000, number, 3);
++    core_reset_pulse();
++    if (!mask_lost.exists(number))
++      fail("bench: the core reset did not fall between the mask's execution and its boundary");
++    contrast_window(16'hff00, 16'h0000, "waiting mask lost at a core reset");
++    expect_visible(earlier, 16'h00ff, "mask cleared by a core reset");
++
++    // With a mask packet queued behind it, which survives the reset
++    mask_step(16'h0f0f, "mask before the second reset");
++    earlier = mask_visible;
++    send_waiting_mask(16'hf0f0, 1, 16'h0ff0, number, 3);
++    core_reset_pulse();
++    if (!mask_lost.exists(number))
++      fail("bench: the core reset did not fall between the mask's execution and its boundary");
++    if (!mask_execute_edge.exists(number + 1))
++      fail("bench: the mask packet queued behind the lost one never executed");
++    contrast_window(16'hf0f0, 16'h0ff0, "mask queued behind one lost at a core reset");
++    expect_visible(earlier, 16'h0ff0 ^ 16'h0f0f, "mask queued across a core reset");
++
++    mask_step(16'h3c3c, "mask after a reset that lost one");
++    stop_traffic();
++    quiesce();
++    stimulus::registers(packet_queue);
++  endtask
++
++  // A config reset alone between a mask's execution and its boundary: the mask goes out at its boundary, and the
++  // mask packet queued behind it is discarded
++  task automatic test_mask_cfg_pending();
++    logic [3:0] tags [$] = '{4'h7, 4'hc};
++    longint earlier [USERS];
++    longint number;
++    mask_setup(tags);
++    send(stimulus::exact_mask(16'h3c3c));
++    wait_packets();
++    start_traffic(STYLE_FULL);
++    wait_core(60);
++
++    earlier = mask_visible;
++    send_waiting_mask(16'hc3c3, 1, 16'hffff, number, 4);
++    #(300);
++    assert_cfg_reset();
++    held.delete();
++    held_numbers.delete();
++    hold_packets = 0;
++    repeat (5)
++      @(posedge cfg_clk);
++    release_cfg_reset();
++    wait_core(2 * BEATS);
++    if (!mask_launch_edge.exists(number) || !mask_launch_in_reset[number])
++      fail("bench: the config reset did not reach the packet FIFO between the mask's execution and its boundary");
++    if (mask_execute_edge.exists(number + 1))
++      fail("mask packet queued behind a waiting mask executed across a config reset");
++    $display("mask %04h launched at core edge %0d, while the packet FIFO was in reset", 16'hc3c3, mask_launch_edge[number]);
++
++    // The mask that waited is in force from its first vector on, and the discarded one never
++    wait_core(LATENCY + BEATS);
++    contrast_window(16'hffff, 16'hc3c3, "mask discarded behind one that waited across a config reset");
++    expect_visible(earlier, 16'hc3c3 ^ 16'h3c3c, "mask completed across a config reset");
++
++    mask_step(16'h0ff0, "mask after a config reset that a mask waited across");
++    stop_traffic();
++    quiesce();
++    stimulus::registers(packet_queue);
++  endtask
++
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1686,6 +1926,10 @@
+@@ -1686,6 +2251,12 @@
        "reset_phase": test_reset_phase();
        "short_tag": test_short_tag();
        "split_write": test_split_write();
@@ -551,10 +965,12 @@
 +      "mask_swap": test_mask_swap();
 +      "mask_core_reset": test_mask_core_reset();
 +      "mask_cfg_reset": test_mask_cfg_reset();
++      "mask_core_pending": test_mask_core_pending();
++      "mask_cfg_pending": test_mask_cfg_pending();
        default: fail({"unknown test ", name});
      endcase
    endtask
-@@ -1740,6 +1984,11 @@
+@@ -1740,6 +2311,26 @@
      estimates_seen = 0;
      vectors_ambiguous = 0;
      vectors_in_window = 0;
@@ -563,15 +979,62 @@
 +    counted_mask = '0;
 +    previous_mask = '0;
 +    mask_phases = '0;
++    mask_execute_phases = '0;
++    flight.delete();
++    read_word_full = 0;
++    decoder_waiting = 0;
++    waiting_number = 0;
++    core_sync = '0;
++    cfg_sync_core = '0;
++    cfg_sync_cfg = '0;
++    responses_pushed = 0;
++    responses_synced = 0;
++    masks_timed = 0;
++    contrast_on = 0;
++    contrast_mask = '0;
++    for (int u = 0; u < USERS; u++)
++      contrast_visible[u] = 0;
      response_waiting = 0;
      response_waiting_data = 0;
      responses_checked = 0;
-@@ -1771,7 +2020,7 @@
+@@ -1757,12 +2348,22 @@
+     power_on();
+     run_test(test_name);
+ 
+-    // A second test may follow in the same run, since the sign-off allows twelve runs
++    // More tests may follow in the same run, named in +then= and separated by commas, since the sign-off allows
++    // twelve runs
+     if ($value$plusargs("then=%s", then_name)) begin
+-      quiesce();
+-      $display("test %s done, %s follows", test_name, then_name);
+-      test_name = then_name;
+-      run_test(test_name);
++      while (then_name != "") begin
++        string next_name;
++        int comma;
++        comma = 0;
++        while (comma < then_name.len() && then_name[comma] != ",")
++          comma++;
++        next_name = then_name.substr(0, comma - 1);
++        then_name = comma < then_name.len() ? then_name.substr(comma + 1, then_name.len() - 1) : "";
++        quiesce();
++        $display("test %s done, %s follows", test_name, next_name);
++        test_name = next_name;
++        run_test(test_name);
++      end
+     end
+     quiesce();
+     if (held.size() != 0 || packet_queue.size() != 0)
+@@ -1771,8 +2372,11 @@
        fail(timing_fault);
      $display("checked %0d vectors, %0d estimates, %0d responses, %0d packets taken, %0d core edges",
               vectors_checked, estimates_seen, responses_checked, packets_taken, core_edge);
 -    $display("%0d vectors near a threshold or swap packet, %0d of them with the same estimates either side of it",
 +    $display("%0d vectors near a threshold, swap or mask packet, %0d of them with the same estimates either side of it",
               vectors_in_window, vectors_ambiguous);
++    if (masks_timed > 0)
++      $display("%0d mask packets executed, each at an edge derived from the ports, which names its first vector",
++               masks_timed);
      if (!failed) begin
        $display("BENCH PASS");
+       $finish;

@@ -65,9 +65,10 @@ function-part-eco: eco-cases
 
 # Broken copies of the ECO RTL, each with the bench runs that must fail on it: name, unit and runs. The frozen RTL
 # ("-") must fail every mask run.
-ECO_BAD_CASES := frozen:-:mask+mask_swap+mask_core_reset+mask_cfg_reset+packets \
+ECO_BAD_CASES := frozen:-:mask+mask_swap+mask_core_reset+mask_cfg_reset+mask_core_pending+mask_cfg_pending+packets \
 	core_reset_kept:beq_part:mask_core_reset neighbour_bit:beq_part:mask launch_at_once:beq_decoder:mask \
-	counted_reserved:beq_decoder:packets mask_not_waited:beq_decoder:mask_swap
+	counted_reserved:beq_decoder:packets mask_not_waited:beq_decoder:mask_swap mask_vector_late:beq_part:mask \
+	pending_kept:beq_decoder:mask_core_pending cfg_reset_boundary:beq_slice:mask_cfg_pending
 
 # Each copy is built as the sign-off builds the bench, in about a minute.
 eco-bench-bad: eco-cases
@@ -91,7 +92,7 @@ eco-bench-bad: eco-cases
 			-o bench --x-initial unique --x-assign unique --output-groups 4 tests/reset_probe/cells.sv \
 			sim/fakeram_256x64.v $$files $(ECO_WORK)/tb/beq_model_pkg.sv $(ECO_WORK)/tb/beq_slice_tb.sv \
 			> $$work/build.log 2>&1 || { tail -20 $$work/build.log; exit 1; }; \
-		$(MAKE) -s -C $$work/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$work/compile.log 2>&1 || \
+		$(MAKE) -s -C $$work/obj -f Vbench.mk -j $(ECO_SIGNOFF_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$work/compile.log 2>&1 || \
 			{ tail -20 $$work/compile.log; exit 1; }; \
 		for run in $$(echo $$runs | tr + ' '); do \
 			timeout 120 $$work/obj/bench +test=$$run +eco_cases=$(ECO_WORK)/cases/ +period_ns=$$period \

@@ -519,6 +519,13 @@ The decoder executes the packet at the head of the FIFO and pops it in the same
 cycle, except a status read, which it pops only in the cycle in which it writes
 the response into the response FIFO.
 
+A packet taken at a ``cfg_clk`` edge can execute at the fourth ``core_clk``
+edge after it at the earliest, behind the two-flop pointer synchronizer and the
+FIFO's registered read word. It executes later while the packet ahead of it
+still holds the read word, while a held packet waits, or while a status read
+finds the response FIFO full. The ECO bench counts the first vector that sees a
+new mask from this figure, so a change to the synchronizer depth changes it.
+
 A weight half, a row-scale factor and a beam threshold execute at once. A
 weight threshold, a bank swap or, in the ECO revision, an exact-product mask
 waits for the next launch of a beat 0, or goes out at once when no replay is

@@ -135,6 +135,7 @@ include mk/signoff.mk
 include mk/reset_probe.mk
 include mk/units.mk
 include mk/eco.mk
+include mk/formal.mk
 
 # Model, cases and sign-off of the function
 SIGNOFF ?= signoff

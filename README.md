@@ -132,6 +132,7 @@ build/beq_part or build/beq_slice, where the top's flow reads the routed views.
 | `make slice-abstract` | the routed top's LEF and its Liberty for each corner, one corner a session |
 | `make view-check`, `view-check-bad` | the partition's fast view against the flat partition in a wrapper, and its failure on an uncorrected view |
 | `make counter-wrap`, `counter-wrap-bad` | every status counter of the decoder through its wrap, and the bench failing on broken counters |
+| `make mutant-proof`, `mutant-proof-bad` | the miter of the partition and its surviving mutant, bounded and proved, and the miter failing on two observable mutants |
 | `make eco-rtl`, `function-slice-eco`, `function-part-eco`, `eco-bench-bad` | the ECO revision's sources from eco/, its function sign-off, and its bench failing on the frozen RTL and broken copies |
 | `make signoff`, `handoff` | every level from a clean checkout to GDS with the command and the own checks, then the hand-off views |
 

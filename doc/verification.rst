@@ -86,11 +86,16 @@ Mutants and coverage
 ``make function-slice`` and ``make function-part`` run the sign-off checks
 bench, coverage and mutants at each level. At the top all 30 drawn mutants and
 all 20 control mutants are caught, and lines and branches are covered to 100%
-(393 lines, 150 branches). At the partition level 29 of 30 drawn and 19 of 20 control mutants are caught,
-and lines and branches are covered to 100%.
+(393 lines, 150 branches). At the partition level the top-level bench catches
+29 of 30 drawn and 19 of 20 control mutants, and lines and branches are covered
+to 100%. The partition's configuration also runs the reset bench
+``tests/units/beq_part_reset_tb.sv`` (see ECO revision), which brings the drawn
+mutants to 30 of 30.
 
-Two partition mutants survive, and no test through the slice's ports can reach
-them. We list them here rather than change the design.
+Two partition mutants survive the top-level bench, and no test through the
+slice's ports can reach them. We list them here rather than change the design.
+The first is caught by the reset bench, and the second is shown by a formal
+check to change no output of the partition.
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +112,75 @@ them. We list them here rather than change the design.
    * - ``~rst_q`` stuck at 1 in the partition's beat valid
      - The spine clears ``vec_valid`` from the same reset register one stage
        ahead of the partition's reset input, so a valid beat in the
-       partition's input register always comes with its reset low.
+       partition's input register always comes with its reset low. On the
+       partition alone, with a beat allowed in reset, the mutant changes no
+       output (``make mutant-proof``, below).
 
 No run of the top-level bench reaches a counter's wrap, since that needs
 65,536 vectors, stray beats or packets. The decoder, which holds the status
 counters, has a unit bench for it (``make counter-wrap``, below).
+
+Formal check of the beat-valid mutant
+-------------------------------------
+
+``make mutant-proof`` builds a miter of ``beq_part`` and a copy of it with the
+surviving mutation (``tests/cases/part_mutant/beat_valid_in_reset.sed``). Both
+copies read the same inputs and start from one state, every register zero,
+with a core reset in the first cycle. The inputs follow the partition protocol
+of Tolentino-BEQ slice specification, Partition protocol: replays of 16 beats
+with ``vec_first`` on the first and the tag held, a swap or a weight-threshold
+write only with a beat 0 or while no replay runs, core resets of any length in
+any cycle, a fixed ``part_id`` and the functional mode. The specification does
+not say whether ``vec_valid`` may be high while ``core_rst`` is. The miter lets
+a replay run on into a reset, which the spine never does, because only a beat
+in reset reaches the mutated term. A bank read returns an arbitrary word, the
+same in both copies, which stands for any bank content. The miter also checks
+that both copies write alike and read one address when both read, which the
+shared word needs.
+
+The miter compares ``res_valid`` and ``scan_out``, every control and
+configuration register, the operand registers, and what each datapath stage
+takes in while it holds a valid beat: the read word and the mute flags when the
+operands load, the mute registers in the product stage, and the row-scale
+factors at each turn of the shared row-scale multiplier. The accumulators and
+``res_data`` are not compared. Both are sums and products of those values,
+passed on only under ``stage_valid`` (the accumulator adds a column sum only
+under ``stage_valid[4]``, and an estimate leaves two cycles after its turn,
+which the miter also checks), so they follow from them. This last step is an
+argument from the RTL, and no tool checks it. Comparing them directly did not
+finish. With the accumulators and column sums as induction lemmas,
+neither yosys-smtbmc with Yices nor ABC's PDR decided them within ten minutes,
+and a bounded check of ``res_data`` stalled at the first cycle in which a
+result can leave, because the solver has to match two copies of the row-scale
+carry-save trees.
+
+The bounded check (ABC ``bmc3``, 48 cycles, which hold a replay cut by a reset
+and a whole replay after it) finds no difference, and ABC's PDR then proves
+every comparison for all cycles. ``make mutant-proof-bad`` runs the bounded
+check on two observable mutants of ``beq_part``, and each gives a trace: the
+bank select kept through a core reset (at cycle 4, where the copies write
+different banks) and the read data select
+taken from the current cycle instead of the read cycle (at cycle 18, with a
+swap on the beat 0 right after a replay). The check runs on the base
+revision's RTL only. The figures below come from both targets at commit
+06d2f9e.
+
+.. list-table:: Runs of the formal check
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Run
+     - Result
+     - Time on the shared machine, one thread
+   * - ``make mutant-proof``, bounded check
+     - PASS, 48 cycles
+     - 2.9 minutes
+   * - ``make mutant-proof``, proof
+     - PASS
+     - 1.2 minutes
+   * - ``make mutant-proof-bad``
+     - both traces found
+     - 9 and 20 seconds
 
 ECO revision
 ------------
@@ -222,8 +291,10 @@ The one partition survivor is ``~rst_q`` stuck at 1 in the partition's beat
 valid, as in the base revision. A beat in reset then reads the active bank and
 may copy the row-scale factors into the holding registers, but every register
 that passes a beat on is cleared by the same reset, and the last beat of the
-next vector copies the factors again before they are used. We found no input
-sequence of the partition that shows it.
+next vector copies the factors again before they are used. On the base
+revision's RTL the formal check above shows that it changes no output of the
+partition, with the step from the compared values to the estimates argued from
+the RTL. The check has not been run on the ECO revision's ``beq_part``.
 
 The project's own checks
 ------------------------
@@ -264,6 +335,11 @@ The project's own checks
        counter-wrap-bad`` shows it failing on two broken copies of the
        decoder, one with a saturating counter and one that reads the value
        after the update. Both run in CI, in about 20 and 12 seconds.
+   * - ``make mutant-proof``
+     - The miter of ``beq_part`` and its surviving beat-valid mutant, a
+       bounded check of 48 cycles and a proof for all cycles (see Formal check
+       of the beat-valid mutant). ``make mutant-proof-bad`` shows the bounded
+       check failing on two observable mutants.
    * - ``make model-test``
      - The Python model against hand-worked edge cases, including a check
        that fails on deliberately wrong model functions.

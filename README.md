@@ -102,8 +102,8 @@ derivation.
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
 It runs the model's self-test, checks that the committed test cases match their
-generator, runs the four-state reset check, the reset probe and the decoder's
-counter bench, runs the function sign-off (bench, coverage, mutants) at both
+generator, runs the four-state reset check, the reset probe, the decoder's
+counter bench and the formal check of the partition's surviving mutant, runs the function sign-off (bench, coverage, mutants) at both
 levels, takes the partition through placement with its floorplan and scan
 checks (including the checks that must fail on broken inputs), and runs the
 early sign-off on the placed partition and on the top's synthesized netlist

@@ -206,3 +206,87 @@ proc eco::splice_scan {block name signature} {
   $shift_in connect $output
   utl::info FLW 1126 "$name takes [$shift_net getName] and feeds the scan input of [$best getName]."
 }
+
+# Route the nets whose pins changed, the new ones, and those of every cell beside a changed cell
+# A cell that abuts a new or resized one can lose the access points of its pins, and the router then stops with
+# DRT-1231 on a net that the change never touched. So the nets of cells within a micron of a changed cell are
+# routed again with the rest, and a net that DRT-1231 names is freed too and the route run again, three times at
+# most.
+proc eco::route_changes {block routed changed report iterations} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(1.0 * $dbu)}]
+  set windows {}
+  foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+
+  # Changed nets, then the neighbours' nets
+  set freed [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" && [dict exists $routed $name] \
+        && [dict get $routed $name] ne [net_pins $net]} {
+      dict set freed $name $net
+    }
+  }
+  set changed_nets [dict size $freed]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set freed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $freed {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 1132 "Routing again $changed_nets nets whose pins changed, [expr {[dict size $freed] - $changed_nets}]\
+    nets of cells beside a changed cell, and the new nets."
+  global_route -end_incremental
+
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+      utl::error FLW 1137 "Detailed route stopped on attempt $attempt: $message"
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {"\\" ""} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 1138 "Pin $pin of DRT-1231 is not in the database."
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 1136 "Attempt $attempt: pin $pin had no access point, so net [$net getName] is routed again too."
+    }
+  }
+}

@@ -110,21 +110,8 @@ if {[llength $repaired]} {
 }
 report_check_types -max_slew -max_capacitance -violators
 
-# Route the nets whose pins changed, and the new ones
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL" && [dict exists $routed $name] && [dict get $routed $name] ne [eco::net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 1132 "Routing again $rerouted nets whose pins changed, and the new nets."
-global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+# Route the changed nets and their neighbours
+eco::route_changes $block $routed [concat $added $repaired] $reports/6_eco_drc.rpt 64
 set channel [open $reports/6_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

@@ -112,22 +112,9 @@ if {[llength $repaired]} {
 }
 report_check_types -max_slew -max_capacitance -violators
 
-# Route the nets whose pins changed, and the new ones
+# Route the changed nets and their neighbours
 # The top's router stops after ten passes, as in the flow; violations left stop the stage with the database written.
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL" && [dict exists $routed $name] && [dict get $routed $name] ne [eco::net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 1132 "Routing again $rerouted nets whose pins changed, and the new nets."
-global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 10 -verbose 1
+eco::route_changes $block $routed [concat $added $repaired] $reports/6_eco_drc.rpt 10
 set channel [open $reports/6_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

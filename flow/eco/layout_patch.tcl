@@ -126,6 +126,7 @@ proc eco::place_new {block names} {
 }
 
 # Legalize only the named cells: every other placed cell is locked meanwhile
+# A named cell keeps one free site on each side, because a cell that abuts it can lose its pin access points.
 proc eco::legalize {block names} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -134,7 +135,14 @@ proc eco::legalize {block names} {
       lappend locked $inst
     }
   }
+  set padded [lmap name $names {$block findInst $name}]
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -207,26 +215,12 @@ proc eco::splice_scan {block name signature} {
   utl::info FLW 1126 "$name takes [$shift_net getName] and feeds the scan input of [$best getName]."
 }
 
-# Route the nets whose pins changed, the new ones, and those of every cell beside a changed cell
-# A cell that abuts a new or resized one can lose the access points of its pins, and the router then stops with
-# DRT-1231 on a net that the change never touched. So the nets of cells within a micron of a changed cell are
-# routed again with the rest, and a net that DRT-1231 names is freed too and the route run again, three times at
-# most.
-proc eco::route_changes {block routed changed report iterations} {
-  set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round(1.0 * $dbu)}]
-  set windows {}
-  foreach name $changed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-
-  # Changed nets, then the neighbours' nets
+# Route the nets whose pins changed and the new ones
+# The router can stop with DRT-1231 on a pin beside a new cell that has lost its access points, on a net that the
+# change never touched. That net is freed too and the route run again, three times at most. Freeing the nets of
+# every cell within a micron of a change instead (1,369 nets on the partition) left 231 violations between clock
+# nets and the rails after 64 passes, so only named nets are freed.
+proc eco::route_changes {block routed report iterations} {
   set freed [dict create]
   foreach net [$block getNets] {
     set name [$net getName]
@@ -235,32 +229,10 @@ proc eco::route_changes {block routed changed report iterations} {
       dict set freed $name $net
     }
   }
-  set changed_nets [dict size $freed]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        dict set freed [$net getName] $net
-      }
-    }
-  }
   dict for {name net} $freed {
     odb::dbWire_destroy [$net getWire]
   }
-  utl::info FLW 1132 "Routing again $changed_nets nets whose pins changed, [expr {[dict size $freed] - $changed_nets}]\
-    nets of cells beside a changed cell, and the new nets."
+  utl::info FLW 1132 "Routing again [dict size $freed] nets whose pins changed, and the new nets."
   global_route -end_incremental
 
   for {set attempt 1} {1} {incr attempt} {

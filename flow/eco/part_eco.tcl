@@ -110,8 +110,8 @@ if {[llength $repaired]} {
 }
 report_check_types -max_slew -max_capacitance -violators
 
-# Route the changed nets and their neighbours
-eco::route_changes $block $routed [concat $added $repaired] $reports/6_eco_drc.rpt 64
+# Route the changed nets
+eco::route_changes $block $routed $reports/6_eco_drc.rpt 64
 set channel [open $reports/6_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

@@ -112,9 +112,9 @@ if {[llength $repaired]} {
 }
 report_check_types -max_slew -max_capacitance -violators
 
-# Route the changed nets and their neighbours
+# Route the changed nets
 # The top's router stops after ten passes, as in the flow; violations left stop the stage with the database written.
-eco::route_changes $block $routed [concat $added $repaired] $reports/6_eco_drc.rpt 10
+eco::route_changes $block $routed $reports/6_eco_drc.rpt 10
 set channel [open $reports/6_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

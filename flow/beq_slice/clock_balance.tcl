@@ -86,7 +86,8 @@ proc add_delay {inst index} {
   set feed [$input getNet]
   set name "[$inst getName]_delay_$index"
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
-  set net [odb::dbNet_create $block $name]
+  # A Verilog module has one namespace for cells and wires, so the buffer's output net needs a name of its own.
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   $input disconnect
   $input connect $net
@@ -112,7 +113,7 @@ proc remove_delay {inst delay} {
 proc balance {measure positive negative} {
   set difference [$measure]
   set branch [expr {$difference > 0 ? $positive : $negative}]
-  set root [[ord::get_db_block] findInst $branch]
+  set root [[ord::get_db_block] findInst ${branch}_buffer]
   set added 0
   while {$added < 40} {
     set delay [add_delay $root $added]

@@ -68,9 +68,10 @@ set spine_y [expr {round(($::spine_bottom + $::spine_height / 2) * $dbu)}]
 # Buffers on the spine's rows
 # Each buffer stands FIRM on the row nearest its point, so that the legalizer moves the cells around it instead.
 set ::clock_rows [$block getRows]
+# The buffer takes its net's name with "_buffer", since a Verilog module has one namespace for cells and wires.
 proc clock_buffer {name master x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set best ""
   foreach row $::clock_rows {
     set box [$row getBBox]

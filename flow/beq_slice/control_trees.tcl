@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # A buffer at the centre of its loads; each load is {pin x y}, and so is the result
 proc control_buffer {name master loads} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $net
   set x 0

@@ -211,10 +211,14 @@ foreach gate [dict keys $groups] {
   }
 }
 set order [concat {*}[lmap item [lsort -integer -index 0 $items] { lindex $item 1 }]]
-# A synchronizer's first stage must not end a chain, where it would drive the port too.
-if {[string match *stage1* [[lindex $order end] getName]]} {
-  set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+# A synchronizer's first stage must not end a chain, where it would drive the port too. The first stages of a
+# pointer stand side by side, so the last flop that is none of them moves to the end.
+set last [llength $order]
+while {[incr last -1] >= 0 && [string match *stage1* [[lindex $order $last] getName]]} {}
+if {$last < 0} {
+  utl::error FLW 956 "The config chain holds only synchronizer first stages."
 }
+set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 set input [$block findBTerm "scan_in\[8\]"]
 set port_net [$input getNet]
 if {$port_net eq "NULL"} {

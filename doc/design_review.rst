@@ -205,7 +205,10 @@ that shows the fix, or says what is still open.
        partition's internal latency from its view.
      - ``make targets-slice`` (spread of gated and free registers, skew to
        the partitions' boundary flops)
-     - open: judged at the tree and global route, not yet routed
+     - open: in slice-route-4 the top's registers spread over 107 ps at SS
+       (latest arrivals within 49 ps), against 375, and hold passes at every
+       corner; the spread is still above 59 ps and no whole sign-off run has
+       passed
    * - C2
      - Flat timing missed hold by 19.7 ps where the top's sign-off, timing
        each partition by its view, saw 9.3 ps. The view gave each
@@ -218,8 +221,9 @@ that shows the fix, or says what is still open.
        earliest clock-to-output. The partition's hold margin is 30 ps.
      - ``make view-check`` (fast view against the flat partition in a
        wrapper, within 2 ps), ``make view-check-bad``, ``make flat-timing``
-     - partly fixed: the view matches within 0.2 ps; flat timing of the top
-       waits for its next route
+     - fixed in functional mode: flat timing of slice-route-4 (renamed
+       copy) holds +26.3 ps at SS and +3.5 ps at FF; shift mode misses hold
+       in the config FIFO, inside the top
    * - C3
      - Slew at the top: the mid-spine broadcast drove eight partitions from
        one net (357 ps), 31 replay clock pins read 92 ps at TT, and
@@ -229,7 +233,9 @@ that shows the fix, or says what is still open.
        ``scan_en`` and ``test_mode``, built in the flow before routing.
      - ``make targets-slice`` (insertion and slew of ``scan_en``), sign-off
        electrical and clocks
-     - open: built and judged at global route, not yet routed
+     - open: slice-route-4 has 11 data pins over 320 ps (333 ps), all in
+       the ingress window, and 4 clock pins at 83 ps, before any repair
+       stage
    * - C4
      - V7 spacing and width markers (480 and 176) where a spine stack and a
        partition grid's cuts shared one M8 strap at column 0.
@@ -238,7 +244,8 @@ that shows the fix, or says what is still open.
        edge.
      - the deck on every spine edge of the floorplan (0 markers), picture
        runs/images/beq_slice_pdn_edge.png
-     - fixed at the floorplan; sign-off's deck waits for the next route
+     - fixed at the floorplan; sign-off's deck has not run on a routed top
+       since
    * - C5
      - The top's lockup latches in front of the partitions made 56 partition
        inputs differ from the RTL, which failed equiv and rtl at the top.
@@ -247,7 +254,8 @@ that shows the fix, or says what is still open.
        joins the partitions' scan pins as its RTL does.
      - ``make part-check`` and ``part-check-bad`` (the latch on every chain),
        partition sign-off (part-route-5)
-     - fixed in the partition; the top's equivalence waits for its next route
+     - fixed: equiv and rtl pass on slice-route-4 (renamed copy), with
+       1,160 of 1,160 partition inputs equal
    * - C6
      - Eight idle TIELO cells in every partition, left by the RTL's
        ``scan_out`` ties once the chains were stitched.

@@ -191,9 +191,28 @@ typical-only Liberty, so it is an estimate.
      - not run
      - not run
      - 0
-     - 221 router, repair stage running
+     - 221 router; the repair stage read 48 after 15 passes when it was
+       stopped
      - not measured
      - from the scripts before the last tree change, 438 hold buffers
+   * - signoff-1
+     - partition GDS
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router
+     - not measured
+     - ``make signoff`` from a clean checkout; synthesis took SLVT, stopped
+   * - slice-route-4
+     - GDS without repair stages
+     - 0 (+45.4, diagnostic copy)
+     - 0
+     - 0 (+3.5 at FF, diagnostic copy)
+     - 0
+     - 176 router, 150 in one spine window
+     - 95.7% of the die as placed cells and partitions
+     - committed clock structure, 552 hold cells, 207,965 um of wire
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -208,3 +227,7 @@ parentheses. The records below explain the runs that decided something.
   sign-off run, flat timing and the scan shift on the routed netlist.
 - slice-route-3.rst: the top's designed clock structure at global route, and
   a trial detailed route of it.
+- slice-route-4.rst: the first route of the committed clock structure, its
+  congested ingress window, the clash of buffer and net names, and the
+  figures of a diagnostic copy.
+- part-eco.rst: the ECO of the exact-product mask on the routed partition.

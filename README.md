@@ -24,12 +24,14 @@ straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 
 ## Targets and results
 
-Figures come from commit 945b6b3 and the runs named in the last column (runs/runs.rst lists
+Figures come from commit d956cec and the runs named in the last column (runs/runs.rst lists
 every run, and the records beside it explain them). Timing, power and IR drop
 that involve the weight banks rest on their typical-only Liberty, so they are
-estimates. The top's figures marked slice-route-2 come from the last routed
-top, built before the current clock structure, lockup latches and grid, and
-are not yet repeated on them.
+estimates. The top's figures marked slice-route-4 come from a route of the
+committed clock structure, broadcast trees and grid that stopped before its
+repair stages. Those marked "diagnostic copy" were read from a copy of its
+database whose buffers were renamed as the flow now names them, so they are
+not sign-off figures (runs/slice-route-4.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,18 +52,22 @@ are not yet repeated on them.
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
 | Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | slice-route-2, `make targets-slice` |
-| Top registers' clock spread, SS | near the partition's own (59 ps) | 86 ps (latest arrivals within 27 ps), was 375 | slice-grt-8 |
-| Top hold cells | in the hundreds | 497, was about 3,200 | slice-grt-8 |
-| Top global-route overflow | none | 0 | slice-grt-8 |
-| Top V7 markers at the spine edges | none | 0 at the floorplan, was 656 | deck on the floorplan's grid (runs/images/beq_slice_pdn_edge.png) |
-| Top setup and hold, every corner | no negative slack | hold -9.3 ps at FF (open) | slice-route-2, sign-off |
-| Top slew | 320 ps data, 60 ps clock at TT | 357 ps data, 92 ps clock (open); 327 ps and 65 ps at global route | slice-route-2, slice-grt-8 |
-| Top static IR drop | 2.0% of the 3% | 0.70% (estimate) | slice-route-2, sign-off |
-| Slice power, unmuted workload | reported | 249.5 mW (estimate) | slice-route-2, sign-off |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL (open checks in signoff/pending) | slice-route-2 |
-| Flat timing across both levels | no negative slack | hold -19.7 ps at FF (open) | `make flat-timing`, slice-route-2 |
+| Top registers' clock spread, SS | near the partition's own (59 ps) | 107 ps (latest arrivals within 49 ps), was 375 | slice-route-4, diagnostic copy |
+| Skew from a partition's boundary flops to the top's registers, SS / FF | about 25 ps beyond the partition's own 33 ps range (specification, Skew at the top's registers) | -6 to +41 ps / -12 to +24 ps | slice-route-4, diagnostic copy |
+| Top hold cells | in the hundreds | 552 (407 at the tree, 145 at global route), was about 3,200 | slice-route-4 |
+| Top global-route overflow | none | 0 | slice-route-4 |
+| Top detailed route | no violation | 176 router violations, 150 of them in one window of the spine (open) | slice-route-4 |
+| Top V7 markers at the spine edges | none | 0 at the floorplan, was 656; not run on a routed top since | deck on the floorplan's grid (runs/images/beq_slice_pdn_edge.png) |
+| Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass, 1,160 of 1,160 partition inputs equal | slice-route-4, diagnostic copy |
+| Top setup and hold, every mode and corner | no negative slack | setup +45.4 ps, hold +3.5 ps | slice-route-4, diagnostic copy |
+| Top slew | 320 ps data, 60 ps clock at TT | 333 ps at 11 data pins, 83 ps at 4 clock pins, before repair (open) | slice-route-4, diagnostic copy |
+| Top static IR drop | 2.0% of the 3% | 0.72% (estimate) | slice-route-4, diagnostic copy |
+| Slice power, unmuted workload | reported | 6.7 mW for the top's cells and 8 x 30.4 mW for the partitions, about 250 mW (estimate) | slice-route-4 and part-route-5 |
+| Slice sign-off | SIGNOFF PASS | not signed off: no whole run since slice-route-2 (open checks in signoff/pending) | slice-route-4 |
+| Flat timing across both levels | no negative slack | functional mode passes (hold +26.3 ps SS, +3.5 ps FF); shift mode misses hold by 16.7 ps in the config FIFO (open) | `make flat-timing`, slice-route-4, diagnostic copy |
 | Scan shift, routed top | every chain flushes | 9 chains, PASS | `make scan-shift-slice`, slice-route-2 |
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist`, slice-route-2 and part-route-3 |
+| Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved) | `make mutant-proof`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
 | ECO revision: layout | at most 150 cells a partition, 50 at the top | not yet run on a signed-off database | |
 
@@ -81,15 +87,32 @@ idle cell, and its views match the flat partition for hold
 (doc/design_review.rst, Physical review, C2, C5, C6).
 
 Open: the slice `beq_slice` is not signed off. Its last whole sign-off run
-(slice-route-2) gave SIGNOFF FAIL, and signoff/pending keeps each of its open
-checks with the figure of that run. The top's flow has since changed at the
-cause of each: a designed clock trunk and register branch (C1), buffer trees
-for the broadcast and the test controls (C3), a grid whose M8 straps keep off
-the spine edges (C4) and no lockup latches between the partitions (C5). These
-were judged at global route (slice-grt-8) and at the floorplan, and the top
-has not yet been routed and signed off on them. The ECO of the exact-product
-mask has its RTL, bench and function sign-off; its layout scripts and
-hand-off views are open. The design is not signed off.
+(slice-route-2) gave SIGNOFF FAIL. The top has since been routed once on the
+designed clock structure, broadcast trees and grid (slice-route-4). On that
+route equivalence to the RTL, setup and hold at every corner, IR drop and
+flat timing in functional mode pass (read on a diagnostic copy, see the
+table), but 176 router violations remain in one crowded window of the spine,
+where the ingress ring's slots sit, and the repair stages did not run. That
+route also found a name clash between buffers and their nets and a scan chain
+ending on a synchronizer, both fixed in the flow and checked through global
+route. signoff/pending keeps each open check with its figure. The spine's
+placement in the ingress window is the next change, and the top's whole run
+and the release run follow it. The design is not signed off.
+
+The ECO of the exact-product mask has its RTL, bench (which names the first
+vector of each new mask) and function sign-off. Its layout stage for the
+partition is scripted and ran on the signed-off partition (runs/part-eco.rst).
+The top's ECO layout, the hand-off views of both revisions and release 1.0 are
+open.
+
+## Release
+
+No release has been made. One `make signoff` was started from a clean
+checkout at commit 119d244. It synthesized the partition with SLVT cells,
+because the clock-tree target reached synthesis through ORFS without the
+placement target's cell list, so it was stopped during the partition's sign-off.
+The make rules now run placement and its checks first. `make signoff` now
+runs both revisions, with the independent branches side by side.
 
 The outline of the top is 335.340 x 339.930 um (113,992 um2). Each partition
 is 82.188 x 162.270 um, the plain channels are the partition's two row halos
@@ -134,15 +157,17 @@ build/beq_part or build/beq_slice, where the top's flow reads the routed views.
 | `make counter-wrap`, `counter-wrap-bad` | every status counter of the decoder through its wrap, and the bench failing on broken counters |
 | `make mutant-proof`, `mutant-proof-bad` | the miter of the partition and its surviving mutant, bounded and proved, and the miter failing on two observable mutants |
 | `make eco-rtl`, `function-slice-eco`, `function-part-eco`, `eco-bench-bad` | the ECO revision's sources from eco/, its function sign-off, and its bench failing on the frozen RTL and broken copies |
-| `make signoff`, `handoff` | every level from a clean checkout to GDS with the command and the own checks, then the hand-off views |
+| `make part-eco`, `slice-eco-layout`, `eco-budget`, `eco-budget-bad` | the ECO on each level's routed database, and the count of changed cells against the budget |
+| `make part-eco-signoff`, `slice-eco-signoff` | the whole sign-off run of each ECO level |
+| `make signoff`, `handoff` | both revisions of every level from a clean checkout to GDS with the command and the own checks, then the hand-off views of both revisions |
 
 `build/` holds every result and is never committed. It may be a link to a
-folder elsewhere. `.ci/run` on a clean checkout took 17.5 minutes at commit
-e33ca6b, and 19.5 and 22.5 minutes in two earlier runs, on the shared 15-core
-machine while other jobs kept it loaded, against 31 minutes when the checks ran
-one after another. The partition's synthesis,
-floorplan and placement with their checks, 17 to 19 minutes of it, set the
-time. The function sign-off of both levels runs beside them and ends first.
+folder elsewhere. `.ci/run` on a clean checkout took 18.8 minutes at commit
+d956cec, with the formal mutant check added, on the shared 15-core machine
+while a layout ECO ran beside it, against 31 minutes when the checks ran one
+after another. The partition's synthesis, floorplan and placement with their
+checks set the time. The function sign-off of both levels and the quick
+checks run beside them and end first.
 
 ## Tools
 

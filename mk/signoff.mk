@@ -53,10 +53,10 @@ signoff-eco-checks:
 	$(MAKE) flat-timing FLAT_PART_RESULTS=$(PART_ECO_FINAL) FLAT_SLICE_RESULTS=$(SLICE_ECO_FINAL) FLAT_WORK=$(BUILD)/flat_eco
 	$(MAKE) slice-eco-abstract
 
-part-eco-signoff:
+part-eco-signoff: eco-cases
 	$(SIGNOFF) run signoff/beq_part_eco.toml --out $(BUILD)/signoff/beq_part_eco_full -j $(PART_SIGNOFF_CORES)
 
-slice-eco-signoff:
+slice-eco-signoff: eco-cases
 	$(SIGNOFF) run signoff/beq_slice_eco.toml --out $(BUILD)/signoff/beq_slice_eco_full -j $(SLICE_SIGNOFF_CORES)
 
 slice-eco-abstract:

@@ -122,12 +122,14 @@ proc eco::place_new {block names} {
       utl::error FLW 1121 "New cell $name connects to nothing placed."
     }
   }
-  legalize $block $names
+  legalize $block $names $names
 }
 
 # Legalize only the named cells: every other placed cell is locked meanwhile
-# A named cell keeps one free site on each side, because a cell that abuts it can lose its pin access points.
-proc eco::legalize {block names} {
+# A new cell keeps one free site on each side, because a cell that abuts it can lose its pin access points. A
+# resized cell gets none, so that it stays where it stood if it fits (padded, two resized flops of the partition
+# moved and broke the frozen placement).
+proc eco::legalize {block names {new {}}} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
@@ -135,7 +137,7 @@ proc eco::legalize {block names} {
       lappend locked $inst
     }
   }
-  set padded [lmap name $names {$block findInst $name}]
+  set padded [lmap name $new {$block findInst $name}]
   foreach inst $padded {
     dpl::set_padding_inst $inst 1 1
   }

@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1135 "Repair added or resized [llength $repaired] cells: $repaired"
 if {[llength $repaired]} {
-  eco::legalize $block $repaired
+  eco::legalize $block $repaired [lmap name $repaired {expr {[dict exists $masters $name] ? [continue] : $name}}]
   check_placement -verbose
 }
 report_check_types -max_slew -max_capacitance -violators

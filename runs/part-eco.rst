@@ -45,7 +45,69 @@ new loads pushed those nets over the limit. It took three tries to route.
      - back to the changed nets alone, and one free site beside each new cell
    * - c, 50 nets
      - DRT-1231 on the same pin again, so the stage freed its net and routed
-       once more
-     - see below
+       once more; 64 passes ended at 196 violations
+     - pad only new cells, so that resized cells keep their place (after the
+       sign-off run below)
 
-The result of try c is given below with the figures of the final report.
+Try c left 196 router violations, of the same kind as try b: spacing and
+shorts on M1 and M2 between the rails and the gated operand clocks of the
+multipliers (``operand_clk`` and its tree nets), spread over the whole
+partition, far from the new cells. They did not fall after the seventh pass.
+part-eco-1, on part-route-4, routed clean, and we have not found what in
+part-route-5 the router now objects to. The stage wrote the database and
+stopped on them, and the final report, GDS and views were then made from it by
+hand with the commands of ``make part-eco``.
+
+``make part-eco-signoff`` on that result gave SIGNOFF FAIL with 28 checks
+passed, and two failed:
+
+::
+
+    FAIL  frozen       6 of 7 items passed
+          fail placement: 2 changes: part_id_q[2]$_DFF_P_ (was 9.072 1.35 MX,
+          is 9.126 1.35 MX), rst_q$_DFF_P_ (was 6.804 1.08 R0, is 6.804 2.16 R0)
+    ERROR record       runs/signoff.csv has no row for beq_part_eco
+
+The two flops are the ones that the slew repair resized. With a free site
+required on each side they no longer fit where they stood, so legalization
+moved them. The stage now pads only new cells. The record fails because no
+whole run of the ECO partition has passed yet. The sign-off's deck ran on 36
+of the die's 153 windows and found no marker, so it neither confirms nor
+rules out the router's 196.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - part-route-5
+     - part-eco-2
+   * - Cells added, moved or resized (``make eco-budget-part``)
+     -
+     - 57 added, 2 moved, 2 resized: 61 of 150
+   * - Setup at SS
+     - +26.8 ps
+     - +27.7 ps
+   * - Hold at FF
+     - +23.9 ps
+     - +23.9 ps
+   * - Power, unmuted workload
+     - 30.4 mW
+     - 30.5 mW (estimate)
+   * - IR drop
+     - 0.68%
+     - 0.68% (estimate)
+   * - equiv, rtl against the patched RTL
+     - 
+     - PASS (6 of 6, 7 of 7)
+   * - Bench, coverage, mutants
+     -
+     - 13 of 13, 100% / 100%, 30 of 30 and 19 of 20
+   * - Scan shift, four-state, on the ECO netlist
+     -
+     - 8 chains of 478 bits flushed (``make scan-shift-part``), four-state
+       PASS (``scripts/fourstate.sh part-netlist``)
+
+Not run: the ECO partition's stage again with the padding fix, the top's ECO
+(``make slice-eco-layout``), which needs a routed top, and a recorded whole
+run of either ECO level.

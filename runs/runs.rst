@@ -213,6 +213,15 @@ typical-only Liberty, so it is an estimate.
      - 176 router, 150 in one spine window
      - 95.7% of the die as placed cells and partitions
      - committed clock structure, 552 hold cells, 207,965 um of wire
+   * - part-eco-2
+     - ECO on part-route-5, GDS, whole sign-off
+     - 0 (+27.7)
+     - 0
+     - 0 (+23.9 at FF)
+     - 0
+     - 196 router, 0 deck (36 of 153 windows)
+     - 52.5%
+     - 61 of 150 cells changed; SIGNOFF FAIL on frozen and record
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.

@@ -69,7 +69,9 @@ not sign-off figures (runs/slice-route-4.rst).
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist`, slice-route-2 and part-route-3 |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved) | `make mutant-proof`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
-| ECO revision: layout | at most 150 cells a partition, 50 at the top | not yet run on a signed-off database | |
+| ECO partition: cells added, moved or resized | at most 150 | 61 | part-eco-2, `make eco-budget-part` |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, frozen placement (2 resized flops moved) and record fail; setup +27.7 ps, hold +23.9 ps (open) | part-eco-2 |
+| ECO top: cells added, moved or resized | at most 50 | not run: needs a routed top | |
 
 ## Status
 
@@ -100,10 +102,13 @@ placement in the ingress window is the next change, and the top's whole run
 and the release run follow it. The design is not signed off.
 
 The ECO of the exact-product mask has its RTL, bench (which names the first
-vector of each new mask) and function sign-off. Its layout stage for the
-partition is scripted and ran on the signed-off partition (runs/part-eco.rst).
-The top's ECO layout, the hand-off views of both revisions and release 1.0 are
-open.
+vector of each new mask) and function sign-off. Its layout stage ran on the
+signed-off partition (part-eco-2): 61 cells changed of the budget of 150, and
+the ECO partition's whole sign-off passed 28 checks and failed frozen
+placement, because two resized flops moved, and record. The stage has been
+fixed for the first and not run again, and the router left 196 violations that
+are not yet understood (runs/part-eco.rst). The top's ECO layout, the hand-off
+views of both revisions and release 1.0 are open.
 
 ## Release
 

@@ -123,10 +123,14 @@ sign-off.
 The config chain's order put one of the read pointer's first synchronizer
 stages last, where it also drives ``scan_out[8]``. The old guard swapped the
 last two flops, which were both first stages. The chain now ends on the last
-flop that is not one. The shift-mode hold misses in flat timing sit in the
-config FIFO, whose clock ``cfg_clk`` still has the stock tree (125.8 ps of
-spread at SS). They are shift paths between flops of one chain, which the
-repair stage on the final parasitics was meant to fix and did not run here.
+flop that is not one. The shift-mode hold misses in flat timing are paths from
+the ``cfg_in_data`` ports into the packet FIFO's entries. The SDC's minimum
+input delay of 0 is taken at the mean clock arrival, which flat timing reads
+as 50.6 ps at FF in shift mode, while the FIFO's flops are clocked at about
+127 ps by ``cfg_clk``'s stock tree (125.8 ps of spread at SS). Sign-off's own
+slack check passes shift mode on the same copy, and we have not yet found why
+the two differ there. The flow repairs hold against the functional
+constraints only, and the repair stage on the final parasitics did not run.
 Power from sign-off was 6.7 mW for the top's own cells. The partitions'
 Liberty views carry no power, so that figure leaves them out.
 

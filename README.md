@@ -64,7 +64,7 @@ not sign-off figures (runs/slice-route-4.rst).
 | Top static IR drop | 2.0% of the 3% | 0.72% (estimate) | slice-route-4, diagnostic copy |
 | Slice power, unmuted workload | reported | 6.7 mW for the top's cells and 8 x 30.4 mW for the partitions, about 250 mW (estimate) | slice-route-4 and part-route-5 |
 | Slice sign-off | SIGNOFF PASS | not signed off: no whole run since slice-route-2 (open checks in signoff/pending) | slice-route-4 |
-| Flat timing across both levels | no negative slack | functional mode passes (hold +26.3 ps SS, +3.5 ps FF); shift mode misses hold by 16.7 ps in the config FIFO (open) | `make flat-timing`, slice-route-4, diagnostic copy |
+| Flat timing across both levels | no negative slack | functional mode passes (hold +26.3 ps SS, +3.5 ps FF); shift mode misses hold by 16.7 ps from the config inputs into the packet FIFO (open) | `make flat-timing`, slice-route-4, diagnostic copy |
 | Scan shift, routed top | every chain flushes | 9 chains, PASS | `make scan-shift-slice`, slice-route-2 |
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist`, slice-route-2 and part-route-3 |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved) | `make mutant-proof`, in CI |

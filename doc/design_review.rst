@@ -223,7 +223,7 @@ that shows the fix, or says what is still open.
        wrapper, within 2 ps), ``make view-check-bad``, ``make flat-timing``
      - fixed in functional mode: flat timing of slice-route-4 (renamed
        copy) holds +26.3 ps at SS and +3.5 ps at FF; shift mode misses hold
-       in the config FIFO, inside the top
+       from the config inputs into the packet FIFO, inside the top
    * - C3
      - Slew at the top: the mid-spine broadcast drove eight partitions from
        one net (357 ps), 31 replay clock pins read 92 ps at TT, and

@@ -168,8 +168,8 @@ build/beq_part or build/beq_slice, where the top's flow reads the routed views.
 
 `build/` holds every result and is never committed. It may be a link to a
 folder elsewhere. `.ci/run` on a clean checkout took 18.8 minutes at commit
-d956cec, with the formal mutant check added, on the shared 15-core machine
-while a layout ECO ran beside it, against 31 minutes when the checks ran one
+d956cec and 17.9 minutes at 90144ae, with the formal mutant check added, on
+the shared 15-core machine while a layout ECO ran beside it, against 31 minutes when the checks ran one
 after another. The partition's synthesis, floorplan and placement with their
 checks set the time. The function sign-off of both levels and the quick
 checks run beside them and end first.

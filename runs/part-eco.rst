@@ -108,6 +108,18 @@ rules out the router's 196.
      - 8 chains of 478 bits flushed (``make scan-shift-part``), four-state
        PASS (``scripts/fourstate.sh part-netlist``)
 
-Not run: the ECO partition's stage again with the padding fix, the top's ECO
+part-eco-3
+----------
+
+The stage ran again with padding on new cells only. The route went as in try
+c (DRT-1231 on the same pin, freed, then 196 violations after 64 passes). Of
+the base cells, the three ``part_id_q`` flops and ``rst_q`` were resized and
+``rst_q`` still moved, by one row, because its larger size did not fit where
+it stood (an openroad comparison of the base database and 6_1_fill.odb). So
+the frozen placement would still fail, and the sign-off run was not made. The
+next change is to keep the base cells from resizing in the ECO's slew repair,
+so that it buffers the changed nets instead.
+
+Not run: a sign-off of part-eco-3, the top's ECO
 (``make slice-eco-layout``), which needs a routed top, and a recorded whole
 run of either ECO level.

@@ -105,9 +105,10 @@ The ECO of the exact-product mask has its RTL, bench (which names the first
 vector of each new mask) and function sign-off. Its layout stage ran on the
 signed-off partition (part-eco-2): 61 cells changed of the budget of 150, and
 the ECO partition's whole sign-off passed 28 checks and failed frozen
-placement, because two resized flops moved, and record. The stage has been
-fixed for the first and not run again, and the router left 196 violations that
-are not yet understood (runs/part-eco.rst). The top's ECO layout, the hand-off
+placement, because two resized flops moved, and record. A second run with
+padding on new cells only still moved one resized flop, and the router left
+196 violations on the gated operand clocks in both runs, which are not yet
+understood (runs/part-eco.rst). The top's ECO layout, the hand-off
 views of both revisions and release 1.0 are open.
 
 ## Release

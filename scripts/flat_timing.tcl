@@ -174,17 +174,14 @@ if {$parasitics eq "spef"} {
   puts "Parasitics: none (FLAT_PARASITICS=none), wires count as zero"
 }
 
-# Constraints of the top for the mode
-# The top's SDC names no weight bank, so the bank's 10% derate of the partition's own SDC is applied here.
-set ::clock_tree_built 1
-read_clean "SDC $::env(FLAT_SDC)" [list read_sdc $::env(FLAT_SDC)]
-set_propagated_clock [all_clocks]
-
 # Clock gates in shift
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every register behind a clock gate
 # unclocked in shift. We hold SE at 0 on the gates alone instead, so that the clock passes with the gate's own delay,
 # and take off the enable checks that this would bring, since the enable is ignored while SE is 1. The timer warns
-# (1521) that SE differs from the value that scan_en propagates, which is intended here.
+# (1521) that SE differs from the value that scan_en propagates, which is intended here. This comes before the SDC,
+# whose port delays count from the mean arrival of the clock's registers: taken with the gated registers unclocked,
+# cfg_clk's mean fell from a packet FIFO entry (about 127 ps at FF) to 50.6 ps, and every config input looked 76 ps
+# early to the FIFO it feeds.
 if {$mode eq "shift"} {
   set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   suppress_msg 1521
@@ -192,6 +189,13 @@ if {$mode eq "shift"} {
   set_disable_timing -from CLK -to ENA $gates
   puts "Shift: SE held at 0 on [llength $gates] clock gates"
 }
+
+# Constraints of the top for the mode
+# The top's SDC names no weight bank, so the bank's 10% derate of the partition's own SDC is applied here.
+set ::clock_tree_built 1
+read_clean "SDC $::env(FLAT_SDC)" [list read_sdc $::env(FLAT_SDC)]
+set_propagated_clock [all_clocks]
+
 set banks [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $banks] != 1} {
   stop "weight bank Liberty cell not found"

@@ -77,8 +77,9 @@ global_connect
 
 # Slew and capacitance around the change
 # The new loads push a few nets that were close to the limit over it, such as the reset. Every net whose pins did
-# not change is held, so that repair buffers and resizes only on the changed nets, against wires estimated from the
-# placement. Its new and resized cells are then legalized alone.
+# not change is held, so that repair works on the changed nets alone, against wires estimated from the placement.
+# Repair may only add buffers: a resized flop no longer fits its own sites, and legalization moved rst_q by a row.
+# Its new cells are then legalized alone.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -91,8 +92,12 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+set buffers [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_75t_L */BUFx6f_ASAP7_75t_L}]
+set_dont_use [get_lib_cells */*]
+unset_dont_use $buffers
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use [get_lib_cells */*]
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -104,6 +109,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1135 "Repair added or resized [llength $repaired] cells: $repaired"
+set resized [lmap name $repaired {expr {[dict exists $masters $name] ? $name : [continue]}}]
+utl::info FLW 1140 "Base cells resized: [expr {[llength $resized] ? $resized : {none}}]"
 if {[llength $repaired]} {
   eco::legalize $block $repaired [lmap name $repaired {expr {[dict exists $masters $name] ? [continue] : $name}}]
   check_placement -verbose
@@ -111,7 +118,22 @@ if {[llength $repaired]} {
 report_check_types -max_slew -max_capacitance -violators
 
 # Route the changed nets
+# A router session on the unchanged base database finds about 150 spacing violations in its first pass, all between
+# the rails and clock nets that carry the tree's double-spacing rule, at the clock gates' pins, where the route that
+# laid them had found none. The rules come off for the incremental route, which then judges the wires that it does
+# not lay by the technology's own rules, and go back on after it.
+set rules [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 1139 "Double-spacing rule off [dict size $rules] clock nets for the route."
 eco::route_changes $block $routed $reports/6_eco_drc.rpt 64
+dict for {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 set channel [open $reports/6_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

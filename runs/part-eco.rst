@@ -120,6 +120,89 @@ the frozen placement would still fail, and the sign-off run was not made. The
 next change is to keep the base cells from resizing in the ECO's slew repair,
 so that it buffers the changed nets instead.
 
-Not run: a sign-off of part-eco-3, the top's ECO
-(``make slice-eco-layout``), which needs a routed top, and a recorded whole
-run of either ECO level.
+part-eco-4
+----------
+
+Two changes to the stage, each at the cause found above, run on part-route-5
+with six threads (``make part-eco``).
+
+The slew repair may use four buffer sizes and nothing else, so that no cell of
+the base revision is resized. It added 12 buffers on the changed nets, and the
+stage now lists the base cells that repair resized (none here).
+
+The router's 196 violations were not the ECO's. A router session on the
+unchanged base database, with no net freed, reported this after its first
+pass:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 158.
+
+All of them lie between the rails and the 68 clock nets that carry the tree's
+double-spacing rule (CTS_NDR_*), at the clock gates' pins, where the route
+that laid those wires had found none. The same pass with the rule taken off
+the nets had found none by 40% of the die, where it had found 62 with the
+rule by 30%, and it was stopped there. Sign-off's routing check holds such
+nets to the technology's spacing, not to the rule's. The stage therefore takes
+the rule off for its route and puts it back after, so the database keeps it.
+The route then needed no retry for DRT-1231 and ended clean:
+
+::
+
+    [INFO FLW-1132] Routing again 45 nets whose pins changed, and the new nets.
+    [INFO FLW-1133] 0 router violations after the change.
+
+The whole sign-off of the result (``signoff/beq_part_eco.toml``) passed 28
+checks, and frozen failed only because its pending row had nothing left under
+it. With the row gone, the run with ``--record`` gave SIGNOFF PASS (29
+checks), and its figures are in runs/signoff.csv:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 176 s
+          note: clock_tree: frozen.except allows 2 changes
+    PASS  drc          3 of 3 items passed, 1408 s
+          note: the deck ran on 36 of the die's 153 windows; --seed draws others
+    SIGNOFF PASS beq_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - part-route-5
+     - part-eco-4
+   * - Cells added, moved or resized (``make eco-budget-part``)
+     -
+     - 64 added (52 patch cells and 12 buffers), none moved or resized: 64
+       of 150
+   * - Frozen against the base database
+     -
+     - ports, pins, pin order, outline, placement and clock tree kept; the
+       two ``exact_mask`` flops are the clock tree's only new sinks
+   * - Router violations after the change
+     -
+     - 0
+   * - Setup at SS
+     - +26.8 ps
+     - +26.8 ps
+   * - Hold at FF
+     - +23.9 ps
+     - +23.9 ps
+   * - Power, unmuted workload
+     - 30.4 mW
+     - 30.5 mW (estimate)
+   * - IR drop
+     - 0.68%
+     - 0.68% (estimate)
+   * - equiv, rtl against the patched RTL
+     -
+     - PASS (6 of 6, 7 of 7; 25 of 5,973 compare points by 20,000 random
+       cycles)
+   * - Scan shift, four-state, on the ECO netlist
+     -
+     - 8 chains of 478 bits flushed (``make scan-shift-part``), four-state
+       PASS (``scripts/fourstate.sh part-netlist``)
+
+Not run on part-eco-4: the mutant proof of the partition's surviving mutant,
+which stands on the base RTL only.

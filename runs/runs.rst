@@ -222,6 +222,15 @@ typical-only Liberty, so it is an estimate.
      - 196 router, 0 deck (36 of 153 windows)
      - 52.5%
      - 61 of 150 cells changed; SIGNOFF FAIL on frozen and record
+   * - part-eco-4
+     - ECO on part-route-5 (buffers only, clock rule off for the route), GDS, whole sign-off
+     - 0 (+26.8)
+     - 0
+     - 0 (+23.9 at FF)
+     - 0
+     - 0 router, 0 deck (36 of 153 windows)
+     - 52.5%
+     - 64 of 150 cells changed; SIGNOFF PASS, recorded
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.

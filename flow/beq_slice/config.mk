@@ -62,7 +62,14 @@ export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/spine_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+# The spine is short of routing, not of area: its cells fill 46% of its rows, yet at a target density of 0.60 the
+# ingress ring packed x = 110 to 150 um to 72-79% while the east end stayed nearly empty, and the router left 150 of
+# its 176 violations there, on M2 to M4. A site of padding on each side of every cell keeps room for pin access and
+# through wires on those layers, and the target density, counted with the padding, spreads the cells over the whole
+# spine.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY = 0.56
 export TNS_END_PERCENT = 100
 
 # Clock tree

@@ -71,6 +71,8 @@ if {![file exists $report]} {
 set channel [open $report]
 set windows {}
 set named {}
+set supply_hits {}
+set sources {}
 while {[gets $channel line] >= 0} {
   if {[regexp {srcs:(.*)$} $line -> sources]} {
     foreach source [regexp -all -inline {\S+} $sources] {
@@ -81,6 +83,12 @@ while {[gets $channel line] >= 0} {
   } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
     lappend windows [list [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
       [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}]]
+    foreach supply {VDD VSS} {
+      if {[lsearch -exact [regexp -all -inline {\S+} $sources] net:$supply] >= 0} {
+        lappend supply_hits [list $supply [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      }
+    }
   } elseif {[string match "violation type:*" $line] || [string trim $line] eq "" || [string match "*comment:*" $line]} {
     continue
   } else {
@@ -92,6 +100,62 @@ utl::info FLW 972 "[llength $windows] violations in $report."
 if {![llength $windows]} {
   utl::info FLW 973 "Nothing to repair."
   exit
+}
+
+# Supply stacks that the router cannot pass
+# Where the router's last violations name VDD or VSS, the supply shape is the via stack that ties an M5 strap to a
+# rail (with pads on M3 and M4) or to the M8 mesh (with pads on M6 and M7). In slice-route-5 they sat at the strap
+# columns, 5.4 um apart, where the ingress and the broadcast wires cross the middle of the spine. Each such stack
+# goes with all its vias and pads. The strap keeps its stacks on the other rails of its net, 0.54 um away, so the
+# spine's drop hardly moves (0.72% against the 2.0% share in slice-route-4).
+set grow [expr {round(0.02 * $dbu)}]
+set removed_stacks 0
+proc stack_shape {box} {
+  if {[$box getDX] > $::dbu} {
+    return 0
+  }
+  if {[$box isVia]} {
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    return [expr {[[$via getBottomLayer] getRoutingLevel] >= 2}]
+  }
+  return [expr {[$box getWireShapeType] eq "DRCFILL" && [[$box getTechLayer] getRoutingLevel] >= 3}]
+}
+foreach hit $supply_hits {
+  lassign $hit supply hx0 hy0 hx1 hy1
+  foreach swire [[$block findNet $supply] getSWires] {
+    set found {}
+    foreach box [$swire getWires] {
+      if {![stack_shape $box]} {
+        continue
+      }
+      if {[$box xMax] >= $hx0 - $grow && [$box xMin] <= $hx1 + $grow && [$box yMax] >= $hy0 - $grow && [$box yMin] <= $hy1 + $grow} {
+        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach place $found {
+      lassign $place x0 y0 x1 y1
+      set stack {}
+      foreach box [$swire getWires] {
+        if {![stack_shape $box] || [$box xMax] < $x0 || [$box xMin] > $x1 \
+            || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        lappend stack $box
+      }
+      if {![llength $stack]} {
+        continue
+      }
+      foreach box $stack {
+        odb::dbSBox_destroy $box
+      }
+      incr removed_stacks
+      utl::info FLW 968 [format "Removed the %s stack of %d shapes at %.3f %.3f, in a violation." $supply \
+        [llength $stack] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+    }
+  }
+}
+if {$removed_stacks > 100} {
+  utl::error FLW 969 "$removed_stacks supply stacks stand in violations, too many to take out of the grid."
 }
 
 # Signal nets named by a violation, or with a pin in a window

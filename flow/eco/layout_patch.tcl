@@ -211,7 +211,12 @@ proc eco::splice_scan {block name signature} {
     [$inst findITerm QN] connect $output
   }
   [$inst findITerm SI] connect $shift_net
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  # The top's scan_en leaves are dont_touch, so that repair keeps the tree; the new flop joins one all the same.
+  set enable [[$best findITerm SE] getNet]
+  set held [$enable isDoNotTouch]
+  $enable setDoNotTouch 0
+  [$inst findITerm SE] connect $enable
+  $enable setDoNotTouch $held
   $shift_in disconnect
   $shift_in connect $output
   utl::info FLW 1126 "$name takes [$shift_net getName] and feeds the scan input of [$best getName]."

@@ -79,8 +79,9 @@ global_connect
 
 # Slew and capacitance around the change
 # The new loads push a few nets that were close to the limit over it, such as the reset. Every net whose pins did
-# not change is held, so that repair buffers and resizes only on the changed nets, against wires estimated from the
-# placement. Its new and resized cells are then legalized alone.
+# not change is held, so that repair works on the changed nets alone, against wires estimated from the placement.
+# As in the partition's ECO, repair may only add buffers, since a resized cell of the base can lose its sites. Its
+# new cells are then legalized alone.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -93,8 +94,12 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+set buffers [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_75t_L */BUFx6f_ASAP7_75t_L}]
+set_dont_use [get_lib_cells */*]
+unset_dont_use $buffers
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use [get_lib_cells */*]
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -106,6 +111,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1135 "Repair added or resized [llength $repaired] cells: $repaired"
+set resized [lmap name $repaired {expr {[dict exists $masters $name] ? $name : [continue]}}]
+utl::info FLW 1140 "Base cells resized: [expr {[llength $resized] ? $resized : {none}}]"
 if {[llength $repaired]} {
   eco::legalize $block $repaired [lmap name $repaired {expr {[dict exists $masters $name] ? [continue] : $name}}]
   check_placement -verbose

@@ -205,10 +205,11 @@ that shows the fix, or says what is still open.
        partition's internal latency from its view.
      - ``make targets-slice`` (spread of gated and free registers, skew to
        the partitions' boundary flops)
-     - open: in slice-route-4 the top's registers spread over 107 ps at SS
-       (latest arrivals within 49 ps), against 375, and hold passes at every
-       corner; the spread is still above 59 ps and no whole sign-off run has
-       passed
+     - open as a target: in slice-route-5 the top's registers spread over
+       101 ps at SS (latest arrivals within 35 ps), against 375, the skew to
+       the partitions' boundary flops is -22 to +8 ps, 767 hold cells were
+       needed, and hold passes at every corner and in flat timing; the
+       spread stays above 59 ps
    * - C2
      - Flat timing missed hold by 19.7 ps where the top's sign-off, timing
        each partition by its view, saw 9.3 ps. The view gave each
@@ -221,9 +222,11 @@ that shows the fix, or says what is still open.
        earliest clock-to-output. The partition's hold margin is 30 ps.
      - ``make view-check`` (fast view against the flat partition in a
        wrapper, within 2 ps), ``make view-check-bad``, ``make flat-timing``
-     - fixed in functional mode: flat timing of slice-route-4 (renamed
-       copy) holds +26.3 ps at SS and +3.5 ps at FF; shift mode misses hold
-       from the config inputs into the packet FIFO, inside the top
+     - fixed: flat timing of slice-route-5 passes in both modes, hold
+       +19.0 ps at SS and +5.1 ps at FF. The shift-mode miss of
+       slice-route-4 came from the flat script, which read the SDC before
+       it let the clock through the clock gates, so the config ports'
+       reference register was taken with every gated register unclocked
    * - C3
      - Slew at the top: the mid-spine broadcast drove eight partitions from
        one net (357 ps), 31 replay clock pins read 92 ps at TT, and
@@ -233,9 +236,11 @@ that shows the fix, or says what is still open.
        ``scan_en`` and ``test_mode``, built in the flow before routing.
      - ``make targets-slice`` (insertion and slew of ``scan_en``), sign-off
        electrical and clocks
-     - open: slice-route-4 has 11 data pins over 320 ps (333 ps), all in
-       the ingress window, and 4 clock pins at 83 ps, before any repair
-       stage
+     - open for the clock: on slice-route-5 sign-off's electrical check
+       passes (no data pin over 320 ps), and ``scan_en`` reads 495 ps of
+       insertion and 122 ps of slew at SS; 22 clock pins on two leaf nets of
+       the register tree read up to 81.4 ps at TT, since the spread placement
+       let those leaves reach 79 um
    * - C4
      - V7 spacing and width markers (480 and 176) where a spine stack and a
        partition grid's cuts shared one M8 strap at column 0.
@@ -244,8 +249,8 @@ that shows the fix, or says what is still open.
        edge.
      - the deck on every spine edge of the floorplan (0 markers), picture
        runs/images/beq_slice_pdn_edge.png
-     - fixed at the floorplan; sign-off's deck has not run on a routed top
-       since
+     - fixed: sign-off's deck passes on slice-route-5, on 232 of the
+       die's 1,156 windows; which of them hold a spine edge was not read
    * - C5
      - The top's lockup latches in front of the partitions made 56 partition
        inputs differ from the RTL, which failed equiv and rtl at the top.
@@ -254,8 +259,8 @@ that shows the fix, or says what is still open.
        joins the partitions' scan pins as its RTL does.
      - ``make part-check`` and ``part-check-bad`` (the latch on every chain),
        partition sign-off (part-route-5)
-     - fixed: equiv and rtl pass on slice-route-4 (renamed copy), with
-       1,160 of 1,160 partition inputs equal
+     - fixed: equiv and rtl pass on slice-route-5 in the whole sign-off
+       run, and scan shift flushes all 9 chains of its netlist
    * - C6
      - Eight idle TIELO cells in every partition, left by the RTL's
        ``scan_out`` ties once the chains were stitched.
@@ -277,7 +282,7 @@ that shows the fix, or says what is still open.
      - low
      - Every figure in the README names its run.
      - the README
-     - fixed in the README; the slice's whole run is still to come
+     - fixed in the README, whose top figures now come from slice-route-5
    * - C9
      - Counter wrap-around was untested.
      - low

@@ -231,6 +231,24 @@ typical-only Liberty, so it is an estimate.
      - 0 router, 0 deck (36 of 153 windows)
      - 52.5%
      - 64 of 150 cells changed; SIGNOFF PASS, recorded
+   * - slice-route-5
+     - GDS with repair stages, whole sign-off
+     - 0 (+7.5)
+     - 0
+     - 0 (+5.1 at FF)
+     - 0
+     - 3 router, 0 after repair; deck PASS (232 of 1,156 windows)
+     - 95.7% of the die as placed cells and partitions
+     - padded, even spine; 773 hold cells, 216,602 um of wire; SIGNOFF OPEN, clocks and record open
+   * - slice-eco-1
+     - ECO on slice-route-5, GDS, whole sign-off
+     - 0 (+7.0, flat timing)
+     - 0
+     - 0 (+5.1 at FF, flat timing)
+     - 0
+     - 0 router
+     - 95.7% of the die as placed cells and partitions
+     - 24 of 50 cells changed; equiv and gatesim FAIL, run stopped in drc
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -249,3 +267,6 @@ parentheses. The records below explain the runs that decided something.
   congested ingress window, the clash of buffer and net names, and the
   figures of a diagnostic copy.
 - part-eco.rst: the ECO of the exact-product mask on the routed partition.
+- slice-route-5.rst: the spread spine, the first top route to end clean, the
+  supply stacks taken out of the router's way, and its whole sign-off run.
+- slice-eco.rst: the ECO of the exact-product mask on the routed top.

@@ -17,21 +17,19 @@ every signal pin is on the south edge, which faces the spine.
 
 ![Routed slice beq_slice](runs/images/beq_slice_routed.png)
 
-The routed slice, 335.3 x 339.9 um (slice-route-2): two rows of four
+The routed slice, 335.3 x 339.9 um (slice-route-5): two rows of four
 partitions with their pin edges on the spine, which runs east and west through
 the middle and holds all of the top's own logic. The orange lines are the M7
 straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 
 ## Targets and results
 
-Figures come from commit d956cec and the runs named in the last column (runs/runs.rst lists
-every run, and the records beside it explain them). Timing, power and IR drop
-that involve the weight banks rest on their typical-only Liberty, so they are
-estimates. The top's figures marked slice-route-4 come from a route of the
-committed clock structure, broadcast trees and grid that stopped before its
-repair stages. Those marked "diagnostic copy" were read from a copy of its
-database whose buffers were renamed as the flow now names them, so they are
-not sign-off figures (runs/slice-route-4.rst).
+Figures come from commit e06a654 and the runs named in the last column
+(runs/runs.rst lists every run, and the records beside it explain them).
+Timing, power and IR drop that involve the weight banks rest on their
+typical-only Liberty, so they are estimates. The top's figures come from
+slice-route-5, the first route of the top that ended clean, on the views of
+the signed-off partition part-route-5 (runs/slice-route-5.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,27 +49,27 @@ not sign-off figures (runs/slice-route-4.rst).
 | Partition power, unmuted workload | reported | 30.4 mW (estimate) | part-route-5, sign-off |
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
-| Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | slice-route-2, `make targets-slice` |
-| Top registers' clock spread, SS | near the partition's own (59 ps) | 107 ps (latest arrivals within 49 ps), was 375 | slice-route-4, diagnostic copy |
-| Skew from a partition's boundary flops to the top's registers, SS / FF | about 25 ps beyond the partition's own 33 ps range (specification, Skew at the top's registers) | -6 to +41 ps / -12 to +24 ps | slice-route-4, diagnostic copy |
-| Top hold cells | in the hundreds | 552 (407 at the tree, 145 at global route), was about 3,200 | slice-route-4 |
-| Top global-route overflow | none | 0 | slice-route-4 |
-| Top detailed route | no violation | 176 router violations, 150 of them in one window of the spine (open) | slice-route-4 |
-| Top V7 markers at the spine edges | none | 0 at the floorplan, was 656; not run on a routed top since | deck on the floorplan's grid (runs/images/beq_slice_pdn_edge.png) |
-| Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass, 1,160 of 1,160 partition inputs equal | slice-route-4, diagnostic copy |
-| Top setup and hold, every mode and corner | no negative slack | setup +45.4 ps, hold +3.5 ps | slice-route-4, diagnostic copy |
-| Top slew | 320 ps data, 60 ps clock at TT | 333 ps at 11 data pins, 83 ps at 4 clock pins, before repair (open) | slice-route-4, diagnostic copy |
-| Top static IR drop | 2.0% of the 3% | 0.72% (estimate) | slice-route-4, diagnostic copy |
-| Slice power, unmuted workload | reported | 6.7 mW for the top's cells and 8 x 30.4 mW for the partitions, about 250 mW (estimate) | slice-route-4 and part-route-5 |
-| Slice sign-off | SIGNOFF PASS | not signed off: no whole run since slice-route-2 (open checks in signoff/pending) | slice-route-4 |
-| Flat timing across both levels | no negative slack | functional mode passes (hold +26.3 ps SS, +3.5 ps FF); shift mode misses hold by 16.7 ps from the config inputs into the packet FIFO (open) | `make flat-timing`, slice-route-4, diagnostic copy |
-| Scan shift, routed top | every chain flushes | 9 chains, PASS | `make scan-shift-slice`, slice-route-2 |
-| Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist`, slice-route-2 and part-route-3 |
+| Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | slice-route-5, `make targets-slice` |
+| Top registers' clock spread, SS | near the partition's own (59 ps) | 101 ps (latest arrivals within 35 ps), was 375 (missed, see Status) | slice-route-5, `make targets-slice` |
+| Skew from a partition's boundary flops to the top's registers, SS / FF | about 25 ps beyond the partition's own 33 ps range (specification, Skew at the top's registers) | -22 to +8 ps / -26 to +15 ps | slice-route-5, `make targets-slice` |
+| Top hold cells | in the hundreds | 773 (580 at the tree, 187 at global route, 6 at the repair stage), was about 3,200 | slice-route-5 |
+| Top global-route overflow | none | 0 | slice-route-5 |
+| Top detailed route | no violation | 0 after the repair stage (the router left 3, at one supply strap) | slice-route-5 |
+| Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | slice-route-5, sign-off drc |
+| Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (rtl: 55 of 11,654 compare points by 20,000 random cycles) | slice-route-5, sign-off |
+| Top setup and hold, every mode and corner | no negative slack | setup +7.5 ps at SS, hold +5.1 ps at FF | slice-route-5, sign-off |
+| Top slew | 320 ps data, 60 ps clock at TT | data passes; 22 clock pins over 60 ps, up to 81.4 ps, on two leaf nets (open) | slice-route-5, sign-off |
+| Top static IR drop | 2.0% of the 3% | 0.75% (estimate) | slice-route-5, sign-off |
+| Slice power, unmuted workload | reported | 250.7 mW, with each partition at the 30.4 mW of its own run (estimate) | slice-route-5, sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, drc and lvs among them; clocks (slew) and record open | slice-route-5 |
+| Flat timing across both levels | no negative slack | PASS in both modes: setup +7.5 ps at SS, hold +19.0 ps at SS and +5.1 ps at FF | `make flat-timing`, slice-route-5 |
+| Scan shift, routed top | every chain flushes | 9 chains, 18,451 flops, PASS | `make scan-shift-slice`, slice-route-5 |
+| Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist`, slice-route-5 and part-route-5 |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved) | `make mutant-proof`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
-| ECO partition: cells added, moved or resized | at most 150 | 61 | part-eco-2, `make eco-budget-part` |
-| ECO partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, frozen placement (2 resized flops moved) and record fail; setup +27.7 ps, hold +23.9 ps (open) | part-eco-2 |
-| ECO top: cells added, moved or resized | at most 50 | not run: needs a routed top | |
+| ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | part-eco-4, `make eco-budget-part` |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; setup +26.8 ps, hold +23.9 ps | part-eco-4 |
+| ECO top: cells added, moved or resized | at most 50 | 24 added (22 patch cells and 2 buffers), 5 removed, none moved | slice-eco-1, `make eco-budget-slice` |
 
 ## Status
 
@@ -86,39 +84,40 @@ partition. The partition `beq_part` is signed off: `signoff run
 signoff/beq_part.toml` gives SIGNOFF PASS on part-route-5, recorded in
 runs/signoff.csv. Its chains end in lockup latches of its own, it holds no
 idle cell, and its views match the flat partition for hold
-(doc/design_review.rst, Physical review, C2, C5, C6).
+(doc/design_review.rst, Physical review, C2, C5, C6). The ECO partition
+`beq_part_eco` is signed off too (part-eco-4, recorded).
 
-Open: the slice `beq_slice` is not signed off. Its last whole sign-off run
-(slice-route-2) gave SIGNOFF FAIL. The top has since been routed once on the
-designed clock structure, broadcast trees and grid (slice-route-4). On that
-route equivalence to the RTL, setup and hold at every corner, IR drop and
-flat timing in functional mode pass (read on a diagnostic copy, see the
-table), but 176 router violations remain in one crowded window of the spine,
-where the ingress ring's slots sit, and the repair stages did not run. That
-route also found a name clash between buffers and their nets and a scan chain
-ending on a synchronizer, both fixed in the flow and checked through global
-route. signoff/pending keeps each open check with its figure. The spine's
-placement in the ingress window is the next change, and the top's whole run
-and the release run follow it. The design is not signed off.
+Open: the slice `beq_slice` is not signed off. slice-route-5 is its first
+route that ends with no violation, after the spine's cells were spread
+evenly and the repair stage learned to take a supply via stack out of the
+router's way. Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, among them equiv, rtl, lvs, drc (232 of 1,156 windows), slack (setup +7.5 ps at SS, hold +5.1 ps at FF), electrical and IR drop, and only clocks and record stay open. Flat timing
+passes in both modes at SS and FF, scan shift flushes all 9 chains and
+four-state passes on its netlist. Two of the plan's clock figures are
+missed: 22 clock pins on two leaf nets of the register tree read up to 81.4 ps
+at TT against 60 ps, because the spread placement let those leaves reach
+79 um (the fix, splitting such leaves, is not made yet), and the top's
+registers spread over 101 ps at SS against the partition's 59 ps.
+signoff/pending keeps each open check with its figure.
 
 The ECO of the exact-product mask has its RTL, bench (which names the first
-vector of each new mask) and function sign-off. Its layout stage ran on the
-signed-off partition (part-eco-2): 61 cells changed of the budget of 150, and
-the ECO partition's whole sign-off passed 28 checks and failed frozen
-placement, because two resized flops moved, and record. A second run with
-padding on new cells only still moved one resized flop, and the router left
-196 violations on the gated operand clocks in both runs, which are not yet
-understood (runs/part-eco.rst). The top's ECO layout, the hand-off
-views of both revisions and release 1.0 are open.
+vector of each new mask) and function sign-off at both levels. On the layout
+the partition's ECO (part-eco-4) adds 64 cells of the budget of 150, moves
+none and passes its whole sign-off. The top's ECO (slice-eco-1, on
+slice-route-5 with part-eco-4's views) adds 24 cells of the budget of 50 and
+routes clean. Its sign-off passes frozen, slack and lvs but fails equiv and gate-level simulation: the patch left bits 2 to 15 of the reserved-packet counter still counting opcode 0x8, which the planner's own check did not see (runs/slice-eco.rst). The top's views do not build yet (FLW-0937 on an input checked against both clocks), so the hand-off views of both revisions and release
+1.0 are open.
 
 ## Release
 
-No release has been made. One `make signoff` was started from a clean
-checkout at commit 119d244. It synthesized the partition with SLVT cells,
-because the clock-tree target reached synthesis through ORFS without the
-placement target's cell list, so it was stopped during the partition's sign-off.
-The make rules now run placement and its checks first. `make signoff` now
-runs both revisions, with the independent branches side by side.
+No release has been made, and `make signoff` has not yet run end to end. One
+attempt from a clean checkout at commit 119d244 synthesized the partition with
+SLVT cells, because the clock-tree target reached synthesis through ORFS
+without the placement target's cell list, and it was stopped. The make rules
+now run placement and its checks first. Every stage that `make signoff` runs
+has since run on its own: the partition and its views (part-route-5), the
+partition's ECO (part-eco-4), the top to GDS (slice-route-5) and the top's ECO
+(slice-eco-1), each with its sign-off run; the top's views and the hand-off have not built. The release run needs about six
+hours on this machine, most of it in the top's detailed route.
 
 The outline of the top is 335.340 x 339.930 um (113,992 um2). Each partition
 is 82.188 x 162.270 um, the plain channels are the partition's two row halos
@@ -168,12 +167,12 @@ build/beq_part or build/beq_slice, where the top's flow reads the routed views.
 | `make signoff`, `handoff` | both revisions of every level from a clean checkout to GDS with the command and the own checks, then the hand-off views of both revisions |
 
 `build/` holds every result and is never committed. It may be a link to a
-folder elsewhere. `.ci/run` on a clean checkout took 18.8 minutes at commit
-d956cec and 17.9 minutes at 90144ae, with the formal mutant check added, on
-the shared 15-core machine while a layout ECO ran beside it, against 31 minutes when the checks ran one
-after another. The partition's synthesis, floorplan and placement with their
-checks set the time. The function sign-off of both levels and the quick
-checks run beside them and end first.
+folder elsewhere. `.ci/run` on a clean checkout took 17.9 minutes at commit
+90144ae and 23.8 minutes at 8e397f8, on the shared 15-core machine while the
+top's router and a sign-off run went on beside it, against 31 minutes when the
+checks ran one after another. The partition's synthesis, floorplan and
+placement with their checks set the time. The function sign-off of both
+levels and the quick checks run beside them and end first.
 
 ## Tools
 

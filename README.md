@@ -167,8 +167,8 @@ build/beq_part or build/beq_slice, where the top's flow reads the routed views.
 | `make signoff`, `handoff` | both revisions of every level from a clean checkout to GDS with the command and the own checks, then the hand-off views of both revisions |
 
 `build/` holds every result and is never committed. It may be a link to a
-folder elsewhere. `.ci/run` on a clean checkout took 17.9 minutes at commit
-90144ae and 23.8 minutes at 8e397f8, on the shared 15-core machine while the
+folder elsewhere. `.ci/run` on a clean checkout took 13.5 minutes at commit
+3403df4 with the machine otherwise idle, and 23.8 minutes at 8e397f8 while the
 top's router and a sign-off run went on beside it, against 31 minutes when the
 checks ran one after another. The partition's synthesis, floorplan and
 placement with their checks set the time. The function sign-off of both

@@ -48,6 +48,7 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/partitions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW_DIR)/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -184,7 +184,7 @@ ci-checks: ci-quick function-slice function-part ci-part-checks early-part early
 # One at a time, since fourstate and fourstate-bad write the same cell models
 ci-quick:
 	$(MAKE) -j 1 model-test cases-check fourstate fourstate-bad reset-probe reset-probe-bad counter-wrap counter-wrap-bad \
-		mutant-proof mutant-proof-bad eco-check-bad view-arcs-bad
+		mutant-proof mutant-proof-bad eco-check-bad view-arcs-bad via-check-bad
 
 ci-part-checks: part-place
 	$(MAKE) -j 1 part-check part-check-bad

@@ -78,12 +78,27 @@ if {!$buffered} {
   utl::info FLW 982 "Buffered scan_out\[8\]."
 }
 
-# Slew and capacitance
-repair_design -slew_margin 5 -cap_margin 5
+# Slew and capacitance, then hold
+# The repair aims 15% under the limits, as the partition's flow does (with 5%, slice-route-8's extraction after the
+# rerouted nets left 4 pins at 323 to 338 ps at SS against 320). It is held to the buffers that the ECO stages use,
+# since this session reads the Liberty without the flow's list of cells not to use. The first pass and the hold
+# repair run on the extracted parasitics, which name the nets over the limits and the paths short of hold. The nets
+# that their buffers create have no parasitics there, so the repair takes them as free of wire: in slice-route-8 it
+# left a BUFx6f 100 um from its nine loads (511 ps at SS after routing), and with the delay cells free, an HB1xp67 on
+# a long wire (668 ps). A second pass on wires estimated from the placement gives every net a wire and buffers those.
+set_dont_use [get_lib_cells */*]
+unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_75t_L */BUFx6f_ASAP7_75t_L}]
+repair_design -slew_margin 15 -cap_margin 15
 
-# Hold, with the delay cells that the tree step freed
+# Hold, with the buffers and the delay cells that the tree step freed
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+
+# The second slew pass, on estimated wires, with the buffers only
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use [get_lib_cells */*]
 
 # Legalize only the new and resized cells
 set moved {}

@@ -71,10 +71,13 @@ utl::info FLW 919 [format "M8 offset %.3f um: every spine edge stands %.3f um or
 # Even so held, the stacks' M6 pads at every strap column and every M8 strap made the spine's east-west wires jog,
 # and the detailed router's last passes then ran for hours there (doc/design_review.rst, C10). post_pdn.tcl
 # therefore keeps the stacks in the spine only on the M8 strap next to each spine edge, and the M5 straps are
-# 0.408 um wide so that the spine's rails still reach the mesh within the share: the floorplan's estimate reads
-# 1.72% on VDD and 1.51% on VSS, against 3.62% with the 0.12 um straps and 2.34% with 0.216 um. The wider straps
-# take M5 tracks, of which the spine uses about 8%. The rail vias under them are held to two columns, so that their
-# M3 and M4 pads stay as narrow as under the 0.12 um straps.
+# 0.408 um wide so that the spine's rails still reach the mesh within the share: the floorplan's estimate read
+# 1.72% on VDD and 1.51% on VSS (two rail via columns), against 3.62% with the 0.12 um straps and 2.34% with
+# 0.216 um. The wider straps take M5 tracks, of which the spine uses about 8%. The rail vias under them are held to
+# three columns, so that their
+# M3 and M4 pads stay narrow. Three, not two: with two columns pdngen names the rail via VIA45_1_2_58_58, as in the
+# partition, whose straps are 0.12 um wide, and the GDS merge then gave every rail via of the partitions the top's
+# 0.408 um M5 enclosure (slice-route-14; make slice-via-check). With three the drop estimate reads 1.66% and 1.43%.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9} -starts_with GROUND
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -82,7 +85,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5} -max_columns 2
+add_pdn_connect -grid top -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

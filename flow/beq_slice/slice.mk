@@ -38,7 +38,7 @@ SLICE_SESSION := env FLOW_HOME=$(FLOW_HOME) SLICE_RESULTS=$(SLICE_RESULTS) SLICE
 # Targets
 # Each report's whole log stays in SLICE_WORK, and a failing session fails its target.
 .PHONY: slice-synth slice-floorplan slice-place slice-ir-estimate slice-clean slice-cts slice-clock slice-grt \
-	slice-route slice-eco slice-final slice-abstract slice-signoff slice-image-routed
+	slice-route slice-eco slice-final slice-abstract slice-signoff slice-image-routed slice-via-check via-check-bad
 
 $(SLICE_WORK)/beq_part.lef: $(PART_ABSTRACT_LEF) flow/beq_slice/part_lef.py
 	mkdir -p $(SLICE_WORK)
@@ -93,13 +93,20 @@ slice-route: slice-grt
 slice-eco: slice-route
 	$(MAKE) $(SLICE_RESULTS)/5_route_eco.done
 
-$(SLICE_RESULTS)/6_eco.done: $(SLICE_RESULTS)/5_route_eco.done flow/beq_slice/eco_timing.tcl
-	$(SLICE_SESSION) flow/beq_slice/eco_timing.tcl > $(SLICE_WORK)/eco_timing.log 2>&1; status=$$?; \
-	  grep -h "FLW-098\|^worst slack\|ERROR" $(SLICE_WORK)/eco_timing.log; exit $$status
-	env ECO_DRC_REPORT=$(SLICE_REPORTS)/6_eco_drc.rpt ECO_REPAIR_REPORT=$(SLICE_REPORTS)/6_eco_repair_drc.rpt \
-	  $(SLICE_SESSION) flow/beq_slice/eco_route.tcl > $(SLICE_WORK)/eco_repair.log 2>&1; status=$$?; \
-	  grep -h "FLW-097\|ERROR" $(SLICE_WORK)/eco_repair.log; exit $$status
-	touch $@
+# A round of slew, capacitance and hold repair against the last final report's parasitics, then the repair of any
+# router violation that it leaves. The second round takes what the first round's rerouting changed: in
+# slice-route-14 a scan link that passed hold by 5.3 ps before the first round missed it by 15.3 ps at FF after.
+define eco_round
+$(SLICE_RESULTS)/6_eco$(1).done: $(2) flow/beq_slice/eco_timing.tcl flow/beq_slice/eco_route.tcl
+	$$(SLICE_SESSION) flow/beq_slice/eco_timing.tcl > $$(SLICE_WORK)/eco_timing$(1).log 2>&1; status=$$$$?; \
+	  grep -h "FLW-098\|^worst slack\|ERROR" $$(SLICE_WORK)/eco_timing$(1).log; exit $$$$status
+	env ECO_DRC_REPORT=$$(SLICE_REPORTS)/6_eco_drc.rpt ECO_REPAIR_REPORT=$$(SLICE_REPORTS)/6_eco_repair_drc.rpt \
+	  $$(SLICE_SESSION) flow/beq_slice/eco_route.tcl > $$(SLICE_WORK)/eco_repair$(1).log 2>&1; status=$$$$?; \
+	  grep -h "FLW-097\|ERROR" $$(SLICE_WORK)/eco_repair$(1).log; exit $$$$status
+	touch $$@
+endef
+$(eval $(call eco_round,,$(SLICE_RESULTS)/5_route_eco.done))
+$(eval $(call eco_round,_2,$(SLICE_RESULTS)/6_eco.done))
 
 $(SLICE_RESULTS)/5_route_eco.done: $(SLICE_RESULTS)/5_2_route.odb flow/beq_slice/eco_route.tcl flow/beq_slice/clock_leaves.tcl
 	$(SLICE_SESSION) flow/beq_slice/eco_route.tcl > $(SLICE_WORK)/eco_route.log 2>&1; status=$$?; \
@@ -116,8 +123,29 @@ slice-final: slice-eco
 	$(SLICE_ORFS) finish
 	$(MAKE) $(SLICE_RESULTS)/6_eco.done
 	$(SLICE_ORFS) finish
+	$(MAKE) $(SLICE_RESULTS)/6_eco_2.done
+	$(SLICE_ORFS) finish
+	$(MAKE) slice-via-check
 	$(MAKE) slice-clock CLOCK_STAGE=6_final
 	$(MAKE) slice-image-routed
+
+# Vias that the top and the partition share by name must be drawn alike, since the GDS merge joins same-named cells
+slice-via-check:
+	$(PYTHON) scripts/check_via_names.py $(SLICE_RESULTS)/6_final.def $(PART_RESULTS)/6_final.def
+
+# The via check seen to fail: a rail via that shares its name with the partition's and not its M5 enclosure, and a
+# DEF without vias
+VIA_CHECK_BAD := $(BUILD)/via_check_bad
+via-check-bad:
+	mkdir -p $(VIA_CHECK_BAD)
+	$(PYTHON) scripts/check_via_names.py tests/cases/via_names/top_good.def tests/cases/via_names/part.def
+	! $(PYTHON) scripts/check_via_names.py tests/cases/via_names/top_bad.def tests/cases/via_names/part.def \
+		> $(VIA_CHECK_BAD)/shared.log 2>&1
+	grep -q "FAIL: 1 of 2 shared via names are drawn differently: VIA45_1_2_58_58" $(VIA_CHECK_BAD)/shared.log
+	! $(PYTHON) scripts/check_via_names.py tests/cases/via_names/no_vias.def tests/cases/via_names/part.def \
+		> $(VIA_CHECK_BAD)/none.log 2>&1
+	grep -q "FAIL: no VIAS section" $(VIA_CHECK_BAD)/none.log
+	@echo "via-check-bad: both bad inputs failed the via check"
 
 slice-image-routed:
 	$(PYTHON) flow/common/routed_image.py $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/routed.png 1000 1000

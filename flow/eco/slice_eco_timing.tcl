@@ -133,11 +133,21 @@ foreach inst $added {
   }
   $clock_pin disconnect
   $clock_pin connect $best
+  # Both leaves are routed again whole: the old leaf's wire still ends on the moved pin, and the new one's does not
+  # reach it. On slice-route-8's ECO the comparison of pins below did not name them, so their wires go here.
+  foreach net [list $leaf $best] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   utl::info FLW 1144 [format "%s moves from %s (%.1f ps at TT) to %s (%d sinks)." [$inst getName] [$leaf getName] \
     $slew [$best getName] $best_sinks]
 }
 
 # Setup and hold, by the ECO's own cells and new buffers
+# Hold is repaired to zero slack, not with a margin: with a margin the repair also takes base paths that already
+# pass, and stops where it would have to buffer a base cell's output (RSZ-3009 on slice-route-8's ECO, a base path
+# at +4.9 ps). A base path that the ECO leaves failing still stops the stage that way.
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -145,7 +155,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap \
   -skip_crit_vt_swap
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 1
+repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 1
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

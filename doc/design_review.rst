@@ -306,18 +306,22 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        with the ingress ring spread from x = 100 to 260 um and its 24 slot
        trees crossing every cut there.
      - high
-     - Open. Fewer supply via stacks over the busiest part of the spine,
-       with the drop kept within the top's share. Without any stack from
-       x = 195 to 250 um the route took 57 minutes and left one
-       violation, against 3 h 23 min and 59, but the drop estimate read
-       6.0%.
-     - the router's log (time of the first guides pass), ``make
-       slice-ir-estimate``
-     - open (runs/slice-route-8.rst); halving the M5 straps (slice-route-9)
-       and repairing long wires to 60 um (slice-route-10) did not remove
-       the slow passes, slice-route-11 located the cost in the stacks, and
-       keeping one stack in three there (slice-route-12, drop 1.35%) was
-       not enough
+     - Supply via stacks from M5 to M8 in the spine only on the M8 strap
+       next to each spine edge, so that no M6 pad stands in its middle, and
+       M5 straps 0.408 um wide to carry the current to them (drop estimate
+       1.66% and 1.43% against the 2.0% share). The rail vias under them have
+       three cut columns, so that no via name is shared with the partition
+       with another drawing.
+     - the router's log (time of the guides passes), ``make
+       slice-ir-estimate``, ``make slice-via-check``
+     - fixed in the route (runs/slice-route-14.rst): the detailed route
+       took 41 minutes on four threads and left 5 violations, against
+       3 h 23 min and 59, and its guides passes took seconds. Thinning the
+       stacks evenly (slice-route-12) or clearing only the middle of the
+       spine (slice-route-13, passes of 21 to 23 minutes) was not enough.
+       slice-route-14 itself failed lvs on a via name that its grid shared
+       with the partition, now changed; the top built with the committed
+       grid has not yet been signed off
 
 Noted, not faults
 -----------------

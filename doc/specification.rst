@@ -744,10 +744,18 @@ pins. The M5 straps run across the macros and reach their M4 supply pins. The
 top routes signals on M1 to M7 and uses M8 and M9 for power. Its M7 straps only
 connect the M8 mesh to the partitions' M6 pins, and its own cells in the
 spine take the M1 and M2 rails, tied up to M8 through M5 straps every 5.4 um.
-A full via stack from a 0.12 um M5 strap to a 1.6 um M8 strap leaves M6 and M7
+A full via stack from an M5 strap to a 1.6 um M8 strap leaves M6 and M7
 shapes 1.6 um tall that close about 25 M6 tracks, which overflowed the spine's
 global route in every strap column. Each stack is therefore held to four rows
-of cuts. The routed top's repair stage also removes the two stacks that stood
+of cuts. Even so, the stacks' M6 pads at every strap column and every M8 strap
+cost the detailed router hours where the spine is fullest (Tolentino-BEQ slice
+design review, Physical review, C10). In the spine the stacks therefore stand
+only on the M8 strap next to each spine edge, a VDD strap by the south row and
+a VSS strap by the north row, and the M5 straps are 0.408 um wide, so that each
+carries its rails' current to one end within the top's 2.0% share. Their rail
+vias have three cut columns: a generated via must not share its name with one
+of the partition's that is drawn otherwise, since the GDS merge joins cells of
+one name. The routed top's repair stage also removes the stacks that stand
 within 0.3 um of the edge pins on M6.
 
 The static drop limit of 3% per rail is shared between the levels, because

@@ -304,14 +304,14 @@ typical-only Liberty, so it is an estimate.
      - 52.5%
      - 64 of 150 cells changed; SIGNOFF PASS, record within tolerance
    * - slice-route-8
-     - clean rebuild on a new machine, to detailed route
-     - not judged
-     - not judged
-     - not judged
+     - clean rebuild on a new machine, to GDS, whole sign-off run
+     - 0 (+11.8)
      - 0
-     - 59 router after 3 h 23 min (the tenth pass alone 1 h 59 min)
+     - 0 (+5.0 at FF)
+     - 0
+     - 59 router after 3 h 23 min (the tenth pass alone 1 h 59 min), 0 after the repair stage (1 h 28 min); deck PASS
      - 95.7% of the die as placed cells and partitions
-     - on part-route-6's views; 627 hold cells, 218,185 um of wire; repair stage not finished in this record
+     - on part-route-6's views; 5 h 25 min to GDS; SIGNOFF FAIL on electrical alone (4 pins at 323 to 338 ps, limit 320)
    * - slice-route-9
      - trial on slice-route-8's scripts: the spine's M5 straps at 10.8 um, to the router's seventh pass
      - not run
@@ -348,6 +348,24 @@ typical-only Liberty, so it is an estimate.
      - 83 router after six passes; the seventh, a guides pass, ran over 35 minutes (stopped)
      - 95.7% of the die as placed cells and partitions
      - floorplan IR estimate 1.24% / 1.35%; not kept
+   * - slice-route-13
+     - trial: no stacks on the spine's two middle M8 straps, to the router's stubborn-tiles pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - 15 router after eight passes; guides passes of 21 to 23 minutes (stopped)
+     - 95.7% of the die as placed cells and partitions
+     - floorplan IR estimate 1.55% / 1.78%; not kept
+   * - slice-route-14
+     - the spine's stacks only on its edge straps, M5 straps 0.408 um, to GDS, whole sign-off run
+     - 0 (+5.7)
+     - 0
+     - -15.3 at FF
+     - 0
+     - 5 router after 41 minutes on four threads, 0 after the repair stage (8 min)
+     - 95.7% of the die as placed cells and partitions
+     - 1 h 21 min to GDS; IR estimate 1.72% / 1.51%; SIGNOFF FAIL on slack (one scan link) and lvs (a via name shared with the partition)
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -358,8 +376,12 @@ parentheses. The records below explain the runs that decided something.
 - part-route.rst: the partition's clock tree, routing and first whole
   sign-off run.
 - slice-route.rst: the top's clock tree and global routing.
-- slice-route-8.rst: the top built again on a new machine, and the cause of
-  its slow detailed route (the router's guides flow on the spine's long nets).
+- slice-route-8.rst: the top built again on a new machine, the cause of its
+  slow detailed route (the supply stacks in the spine, where the router's
+  guides flow works), the trials that found it, and its sign-off run.
+- slice-route-14.rst: the top with the spine's stacks at its edges: detailed
+  route in 41 minutes, and the via name that its GDS merge shared with the
+  partition.
 - slice-route-2.rst: the top routed to GDS, its repair stages, its whole
   sign-off run, flat timing and the scan shift on the routed netlist.
 - slice-route-3.rst: the top's designed clock structure at global route, and

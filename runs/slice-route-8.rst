@@ -119,14 +119,76 @@ Trials
   but its first guides pass still ran for over 35 minutes on one thread, and
   the run was stopped.
 
-The supply stacks over the busiest part of the spine are thus the main cost of
-the slow passes. Their M6 and M7 pads take tracks from the broadcast and
-return wires where the spine is fullest, and every guides worker there has to
-route around them. The next grid should keep the drop within the share with
-fewer stacks in that part of the spine, or with stacks that stand clear of
-the rows that the bus wires use. One stack in three (slice-route-12) is not
-yet enough, so the next trial should find which stacks the slow worker routes
-around rather than thin them evenly. Halving the straps everywhere
-(slice-route-9) kept a stack at
-x = 216.3 um, the one that the repair stage had to remove in both
-slice-route-5 and slice-route-8.
+- slice-route-13: every stack kept except those on the two middle M8 straps
+  of the spine (VDD at 167.865 um and VSS at 170.465 um), over the whole
+  spine, so that its middle 7.5 um hold no M6 pad (four threads). The drop
+  estimate reads 1.55% on VDD and 1.78% on VSS. Global route gained only 682
+  M6 resources, since the pads are 0.054 um wide. The first five passes read
+  8,836, 2,167, 1,678, 249 and 68 violations; the guides passes then took 21,
+  23 and 23 minutes on one thread (56, 38 and 15 violations left), and the run
+  was stopped in a stubborn-tiles pass. Shorter than slice-route-8's two
+  hours, but still the larger part of the route.
+
+- slice-route-14: stacks from M5 to M8 in the spine only on the M8 strap next
+  to each spine edge, the VDD strap at 162.665 um and the VSS strap at
+  175.665 um, so that no M6 pad stands between y = 163.6 and 176.3 um. With
+  the 0.12 um M5 straps this put the drop estimate at 3.62%, and with
+  0.216 um straps at 2.34%; with 0.408 um straps, whose rail vias are held to
+  two columns, it reads 1.72% on VDD and 1.51% on VSS. On four threads the
+  first five passes read 8,990, 1,864, 1,411, 111 and 21 violations in
+  31 minutes, the guides passes took 16 to 18 seconds, a stubborn-tiles pass
+  7 minutes, and the route ended after 41 minutes with 5 violations for the
+  repair stage (slice-route-8: 3 h 23 min on eight threads, 59 left).
+
+The supply stacks over the busiest part of the spine were thus the cost of the
+slow passes. Their M6 and M7 pads, at every strap column and on every M8
+strap, take tracks from the broadcast and return wires where the spine is
+fullest, and the guides workers there had to route around them. Thinning them
+evenly (slice-route-12) or clearing only the middle of the spine
+(slice-route-13) shortened the passes but left them long. Clearing everything
+between the edge straps, with wider M5 straps to carry the current to the
+edges, removes the slow passes, and the scripts now build that grid
+(flow/beq_slice/pdn.tcl and post_pdn.tcl). The floorplan that they build is
+the same, byte for byte, as slice-route-14's.
+
+To GDS, and the first whole sign-off run
+----------------------------------------
+
+The repair stage (``flow/beq_slice/eco_route.tcl``) took the 59 violations
+on, removed 22 supply stacks that they named and one beside an edge pin, and
+rerouted 893 nets. Its router passes read 4,761, 706, 556 and 94 violations
+in 11 minutes; two guides passes then took 34 and 25 minutes on one thread,
+seven more about a minute each, and a stubborn-tiles pass cleared the last
+11: 1 h 28 min for the stage. With the final stages, ``make slice-final`` took
+5 h 25 min on eight threads.
+
+The whole sign-off run (43.5 minutes on eight threads) gave SIGNOFF FAIL on
+one check; drc (232 of 1,156 windows), lvs, ir, slack and every other check
+passed:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 132 s
+          fail slew/func/SS: 4 pins over; worst u_egress/g_slot[1].slot_data[7]$_DFF_P_/D 0.338 ns (at most 0.32)
+
+The timing repair stage after the first final report (``eco_timing.tcl``)
+had repaired six nets to 5% under the limit; after their rerouting and a new
+extraction four pins stood at 323 to 338 ps. Its figures were setup +11.8 ps
+at SS and hold +5.0 ps at FF. The run's figures were not kept in
+runs/signoff.csv, which still holds slice-leaves-1's.
+
+Two more repair rounds on this database showed why the stage's own results
+vary:
+
+- Aiming 15% under the limit, the repair put an HB1xp67 delay cell on a long
+  wire (668 ps after routing) and left setup at -287 ps of total slack. The
+  stage's session reads the Liberty without the flow's list of cells not to
+  use.
+- Run again from the filled route with the buffers held to BUFx2, x3, x4f
+  and x6f, the repair left a BUFx6f at x = 177 um driving nine loads at
+  x = 274 to 279 um: 511 ps after routing, and setup at -82.9 ps. In that
+  session the nets are timed on the extracted parasitics, and a net that a
+  new buffer creates has none, so the repair counts it as free of wire.
+
+The stage now runs a second slew pass on wires estimated from the placement
+(``eco_timing.tcl``). Neither database was judged again.

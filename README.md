@@ -150,17 +150,21 @@ Missed targets and known weaknesses:
   first-vector checks accept a window of two vectors.
 - The partition views carry no power figure, so the slice's power adds each
   partition's own run.
-- The top's detailed route is slow once fewer than 100 violations are left,
-  when the router switches to workers built on the global route's guides,
-  which for the spine's long nets cover long strips of its busiest part. The
-  first nine passes of slice-route-8 took 48 minutes, its tenth 1 h 59 min on
-  one thread, and it ended after 3 h 23 min with 59 violations for the repair
-  stage. The spine carries 651 nets at its busiest cut, twice the
-  specification's estimate. Halving the M5 straps and repairing long wires to
-  60 um did not remove the slow passes. Taking the supply via stacks out of
-  the busiest 55 um of the spine brought the whole route down to 57 minutes
-  with one violation left, but put the drop estimate at 6.0%, so the grid
-  there has to be thinned with care (runs/slice-route-8.rst).
+- The top's detailed route took hours once fewer than 100 violations were
+  left (slice-route-8: 3 h 23 min, 59 left), because the supply via stacks'
+  M6 pads stood in the middle of the spine at every strap column. The grid
+  now keeps those stacks on the spine's edge straps, with wider M5 straps
+  (C10): slice-route-14 routed in 41 minutes on four threads. Its GDS failed
+  lvs on a generated via whose name the partition also uses, so the rail
+  vias now have three columns and `make slice-via-check` compares the names.
+  No top built with the committed grid has been signed off yet.
+- The top's timing repair stage after routing (`eco_timing.tcl`) changes a
+  few nets and routes them again, and what extraction then shows varies: in
+  slice-route-8 four pins over the slew limit, in slice-route-14 one scan
+  link 15.3 ps short of hold at FF. It now runs twice, with a second slew
+  pass on estimated wires for the nets that its buffers create, and no setup
+  repair, so a buffer on a near-critical path can still cost setup (a copy of
+  slice-route-14 lost 11 ps that way).
 - The partition's ECO route takes the clock tree's double-spacing rule off its
   68 clock nets while it routes, and puts it back after, since the router
   could not clear the base route with it; the sign-off reads those nets at the
@@ -174,19 +178,20 @@ Missed targets and known weaknesses:
 
 No release has been made, and `make signoff` has not yet run end to end in
 one go. Every stage that it runs has run on its own with the committed
-scripts: the partition and its views (part-route-5, and part-route-6 from an
-empty build on a new machine), the partition's ECO (part-eco-4, part-eco-5),
-the top to GDS (slice-route-5, whose database slice-leaves-1 takes on through
-the stages after routing) and the top's ECO (slice-eco-2), each with its whole
-sign-off run, and the views of every level and revision (`make handoff`).
+scripts of its time: the partition and its views (part-route-5, and
+part-route-6 from an empty build on a new machine), the partition's ECO
+(part-eco-4, part-eco-5), the top to GDS (slice-route-5 and slice-leaves-1;
+slice-route-8 and slice-route-14 on the new machine) and the top's ECO
+(slice-eco-2), each with its whole sign-off run, and the views of every level
+and revision (`make handoff`). The top's ECO stages also ran on slice-route-8,
+without a sign-off run.
 
-From an empty build/ the run needs more time than a working session has: 66
-minutes for the partition, about 3 h 30 min for the top's detailed route
-alone in slice-route-8 (2 h 47 min in slice-route-5), then its repair and
-final stages, the ECO of the top (its planner now takes about 8 minutes
-instead of 75) and the sign-off of both revisions of the top. The top's
-detailed route is the item to shorten first (runs/slice-route-8.rst and
-doc/design_review.rst, C10).
+The top's detailed route no longer takes most of the run: slice-route-14 went
+from synthesis to GDS in 1 h 21 min, against 5 h 25 min for slice-route-8
+(runs/slice-route-14.rst). From an empty build/ the run should now need about
+66 minutes for the partition, about 1.5 to 2 hours for the top, the top's ECO
+and the sign-off runs of both revisions; this estimate has not been measured
+in one run.
 
 ## Using the repository
 

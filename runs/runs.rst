@@ -365,7 +365,7 @@ typical-only Liberty, so it is an estimate.
      - 0
      - 5 router after 41 minutes on four threads, 0 after the repair stage (8 min)
      - 95.7% of the die as placed cells and partitions
-     - 1 h 21 min to GDS; IR estimate 1.72% / 1.51%; SIGNOFF FAIL on slack (one scan link) and lvs (a via name shared with the partition)
+     - 1 h 21 min to GDS; IR estimate 1.72% / 1.51%; SIGNOFF FAIL on slack (one scan link), and on lvs, drc and levels from a via name shared with the partition
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.

@@ -56,7 +56,8 @@ rail stacks. The timing repair stage then found 8 pins over the slew limit
 The whole sign-off run
 ----------------------
 
-On eight threads. Every check passed except two:
+On eight threads, 49 minutes. SIGNOFF FAIL on slack, lvs, drc and levels;
+electrical, clocks, ir, routing, equiv, rtl and the function checks passed:
 
 ::
 
@@ -65,11 +66,16 @@ On eight threads. Every check passed except two:
     FAIL  lvs          1 of 3 items passed, 504 s
           fail gds/cells: 1 cells differ between the GDS and the database: beq_part is not drawn as in its library
 
-Electrical, clocks, ir, routing and the function checks passed. The hold
-miss is a scan link from a spine register on the register tree (281 ps at
-FF) to an ingress slot register behind its clock gate (346 ps), with 4 ps of
-wire between them. Before the timing repair stage that endpoint passed by
-more than 5.3 ps; the stage's rerouting moved it.
+The deck (232 of 1,156 windows) found 65,913 markers of M5.AUX.3 (M5 may
+not bend), 20,287 of M5.W.3 and 34 of M5.S.2, all outside the spine, where
+the partitions stand, and levels found that no run of the partition's own
+had judged the beq_part drawn in this GDS. Both follow from the lvs failure
+below.
+
+The hold miss is a scan link from a spine register on the register tree (281
+ps at FF) to an ingress slot register behind its clock gate (346 ps), with 4
+ps of wire between them. Before the timing repair stage that endpoint passed
+by more than 5.3 ps; the stage's rerouting moved it.
 
 The lvs failure comes from the GDS merge. pdngen names a generated via by
 its layers, cuts and pitches, not by its enclosures. Under the top's 0.408 um

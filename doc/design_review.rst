@@ -320,8 +320,11 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        stacks evenly (slice-route-12) or clearing only the middle of the
        spine (slice-route-13, passes of 21 to 23 minutes) was not enough.
        slice-route-14 itself failed lvs on a via name that its grid shared
-       with the partition, now changed; the top built with the committed
-       grid has not yet been signed off
+       with the partition, now changed. slice-route-15, on the committed
+       grid, routed in 38 minutes on eight threads, went from synthesis to
+       GDS in 2 h 4 min, and passed every sign-off check but levels, which
+       did not find the partition's run in that checkout's build folder
+       (runs/slice-route-15.rst)
 
 Noted, not faults
 -----------------

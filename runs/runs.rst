@@ -366,6 +366,15 @@ typical-only Liberty, so it is an estimate.
      - 5 router after 41 minutes on four threads, 0 after the repair stage (8 min)
      - 95.7% of the die as placed cells and partitions
      - 1 h 21 min to GDS; IR estimate 1.72% / 1.51%; SIGNOFF FAIL on slack (one scan link), and on lvs, drc and levels from a via name shared with the partition
+   * - slice-route-15
+     - the committed grid, to GDS, whole sign-off run
+     - 0 (+23.4)
+     - 0
+     - 0 (+4.9 at FF)
+     - 0
+     - 6 router after 38 minutes, 0 after the repair stage; deck PASS
+     - 95.7% of the die as placed cells and partitions
+     - 2 h 4 min to GDS on eight threads; every sign-off check passed but levels, which found no partition run in that checkout's build folder; flat timing PASS
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -382,6 +391,8 @@ parentheses. The records below explain the runs that decided something.
 - slice-route-14.rst: the top with the spine's stacks at its edges: detailed
   route in 41 minutes, and the via name that its GDS merge shared with the
   partition.
+- slice-route-15.rst: the top on the committed grid, to GDS in two hours, and
+  its sign-off run.
 - slice-route-2.rst: the top routed to GDS, its repair stages, its whole
   sign-off run, flat timing and the scan shift on the routed netlist.
 - slice-route-3.rst: the top's designed clock structure at global route, and

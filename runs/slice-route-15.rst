@@ -1,0 +1,70 @@
+slice-route-15: the top on the committed grid
+=============================================
+
+slice-route-15 is the top built from synthesis by ``make slice-final`` with
+the scripts of commit 6461b6a, on part-route-6's views, on eight threads: the
+spine's supply stacks on its edge straps, rail vias of three columns, and the
+timing repair round run twice with its second slew pass. Its floorplan is
+byte-identical to the one whose drop estimate reads 1.66% on VDD and 1.43% on
+VSS.
+
+Build
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - tree
+     - 490 hold buffers; setup +46.5 ps at SS, hold +9.8 ps at FF
+   * - global route
+     - no overflow, 217,451 um, 141 hold buffers
+   * - detailed route
+     - 38 minutes, 6 violations left; guides passes of about 1.7 minutes
+   * - repair stage
+     - 4 rail stacks removed, 124 nets rerouted, 0 violations, 16 minutes
+   * - long clock leaves
+     - 7 cut, 25 leaf buffers
+   * - first timing round
+     - from setup +23.6 ps and hold -31.3 ps (79 endpoints) and 13 slew
+       violations: 16 buffers, 63 hold cells, 77 nets rerouted
+   * - second timing round
+     - from setup +23.4 ps and hold +4.8 ps and 1 slew violation: 1 buffer,
+       2 hold cells, 3 nets rerouted
+   * - final report
+     - no setup, hold or slew violation; ``make slice-via-check`` passes
+   * - synthesis to GDS
+     - 2 h 4 min
+
+The top's registers spread over 172.1 ps at SS (423.3 to 595.4 ps), against
+127.5 ps in slice-route-14 and 118 ps in slice-leaves-1; which leaf holds the
+latest registers was not read.
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/beq_slice.toml`` on eight threads took 59 minutes.
+Every check passed except levels:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 86 s
+    PASS  slack        33 of 33 items passed, 86 s
+    PASS  clocks       16 of 16 items passed, 365 s
+    PASS  ir           2 of 2 items passed, 710 s
+    PASS  lvs          7 of 7 items passed, 775 s
+    PASS  drc          3 of 3 items passed, 3534 s
+    FAIL  levels       0 of 1 items passed, 0 s
+          fail beq_part: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL beq_slice (not signed off): 28 passed; failed: levels
+
+Its figures: setup +23.4 ps at SS, hold +4.9 ps at FF, cell area
+2,410.5 um2 at the top, 192,720 um of wire. The run was made from a second
+checkout whose build folder held no sign-off run of the partition, which
+levels looks for under build/signoff; part-route-6's passing run stands in
+the first checkout's. With that run linked into the second build folder the
+whole run was started again; its result is recorded below if it ended.
+
+On the same database ``make flat-timing`` passes in both modes: setup
++23.4 ps at SS, hold +4.9 ps at FF and +19.5 ps at SS.

@@ -157,7 +157,11 @@ Missed targets and known weaknesses:
   (C10): slice-route-14 routed in 41 minutes on four threads. Its GDS failed
   lvs on a generated via whose name the partition also uses, so the rail
   vias now have three columns and `make slice-via-check` compares the names.
-  No top built with the committed grid has been signed off yet.
+  slice-route-15, built with the committed grid in 2 h 4 min, passed every
+  sign-off check but levels, which looked for the partition's own run in a
+  build folder that did not hold it (runs/slice-route-15.rst). Its flat
+  timing passes. slice-leaves-1 stays the signed-off top until a whole run
+  of the committed grid passes.
 - The top's timing repair stage after routing (`eco_timing.tcl`) changes a
   few nets and routes them again, and what extraction then shows varies: in
   slice-route-8 four pins over the slew limit, in slice-route-14 one scan

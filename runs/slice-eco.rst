@@ -166,3 +166,24 @@ and add buffers, a clock join that prefers a small leaf near the register
 (``clock_leaf_10``, 6 sinks over 17.8 um, stands 17.7 um away) or keeps the
 leaf's base wiring, and a faster planner, whose substitution search runs in
 every setting although only the first two use it.
+
+On slice-route-15
+-----------------
+
+``make slice-eco-layout`` and ``make slice-eco-timing`` ran on slice-route-15
+with part-eco-5's views (24 minutes and 9 minutes on six threads). The patch
+added 24 cells and swept 5, the slew repair added 5 buffers, and the router
+ended with no violation. The timing stage read setup +14.5 ps at SS and hold
++4.9 ps at FF on the extracted parasitics, found no leaf over its slew target
+and changed nothing.
+
+A first whole sign-off run of ``signoff/beq_slice_eco.toml`` passed slack and
+clocks and failed on the three pending rows of slice-eco-2, under which
+nothing failed any more; it was stopped and the rows taken out. The second
+run was made from a checkout whose build folder held no run of the ECO
+partition until 15 minutes in, so its power check counted the partitions
+without their own runs' power, and its power and ir figures are not those of
+a sign-off. Its checks up to lvs passed (frozen, equiv, rtl, slack, clocks,
+electrical, routing, gatesim among them); its deck had not ended when this
+record was written. The ECO top is therefore not signed off, and no figure of
+it is recorded in runs/signoff.csv.

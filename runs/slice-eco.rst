@@ -184,6 +184,6 @@ run was made from a checkout whose build folder held no run of the ECO
 partition until 15 minutes in, so its power check counted the partitions
 without their own runs' power, and its power and ir figures are not those of
 a sign-off. Its checks up to lvs passed (frozen, equiv, rtl, slack, clocks,
-electrical, routing, gatesim among them); its deck had not ended when this
-record was written. The ECO top is therefore not signed off, and no figure of
+electrical, routing, gatesim among them); it was stopped during its deck, to
+leave the machine to the base top's run. The ECO top is therefore not signed off, and no figure of
 it is recorded in runs/signoff.csv.

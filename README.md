@@ -73,7 +73,7 @@ patch of the exact-product mask on slice-leaves-1 with the views of part-eco-4
 | ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | part-eco-4, `make eco-budget-part` |
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; setup +26.8 ps, hold +23.9 ps | part-eco-4 |
 | ECO top: cells added, moved or resized | at most 50 | 28 added (24 patch cells and 4 buffers), 5 removed, none moved or resized | slice-eco-2, `make eco-budget-slice` |
-| ECO top sign-off | SIGNOFF PASS | not signed off: on slice-route-15 the ECO top passed every check up to lvs, slack and clocks among them (setup +14.5 ps, hold +4.9 ps), but that run counted the partitions without their own runs' power and its deck had not ended (runs/slice-eco.rst); slice-eco-2 missed setup by 1.4 ps | slice-route-15's ECO, slice-eco-2 |
+| ECO top sign-off | SIGNOFF PASS | not signed off: on slice-route-15 the ECO top passed every check up to lvs, slack and clocks among them (setup +14.5 ps, hold +4.9 ps), but that run counted the partitions without their own runs' power and was stopped during its deck (runs/slice-eco.rst); slice-eco-2 missed setup by 1.4 ps | slice-route-15's ECO, slice-eco-2 |
 | ECO top, flat timing, scan shift, four-state | as the base | scan shift and four-state PASS; flat timing misses setup by 1.4 ps at SS (func), passes hold (+5.3 ps at FF) and shift mode | slice-eco-2 |
 
 ## Status

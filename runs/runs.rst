@@ -374,7 +374,7 @@ typical-only Liberty, so it is an estimate.
      - 0
      - 6 router after 38 minutes, 0 after the repair stage; deck PASS
      - 95.7% of the die as placed cells and partitions
-     - 2 h 4 min to GDS on eight threads; every sign-off check passed but levels, which found no partition run in that checkout's build folder; flat timing PASS
+     - 2 h 4 min to GDS on eight threads; SIGNOFF PASS on the repeated whole run, recorded; flat timing, scan shift, four-state and targets PASS
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.

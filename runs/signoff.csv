@@ -29,16 +29,16 @@ beq_part_eco,timed_endpoints,8238
 beq_part_eco,wire_length_um,144814
 beq_slice,bench_cycles_per_vector,16
 beq_slice,bench_latency_cycles,33
-beq_slice,cell_area_um2,2412.06
+beq_slice,cell_area_um2,2410.51
 beq_slice,core_area_um2,113992
 beq_slice,die_area_um2,113992
 beq_slice,excepted_endpoints,464
 beq_slice,exceptions,16
-beq_slice,hold_slack_ns,0.005397
+beq_slice,hold_slack_ns,0.00489
 beq_slice,max_delays_ns,0.943
 beq_slice,period_ns,0.943
-beq_slice,power_mw,250.912
-beq_slice,setup_slack_ns,0.008196
+beq_slice,power_mw,250.97
+beq_slice,setup_slack_ns,0.023413
 beq_slice,synth_cells,11291
 beq_slice,timed_endpoints,16048
-beq_slice,wire_length_um,191248
+beq_slice,wire_length_um,192722

@@ -68,3 +68,15 @@ whole run was started again; its result is recorded below if it ended.
 
 On the same database ``make flat-timing`` passes in both modes: setup
 +23.4 ps at SS, hold +4.9 ps at FF and +19.5 ps at SS.
+
+The repeated run, with part-route-6's whole run linked into that build folder,
+took 59m48.331s and gave:
+
+::
+
+    SIGNOFF PASS beq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Each partition now counts with the 30.42 mW of its own run, so power reads
+250.97 mW (the first run, which found no partition run, read 7.6 mW, and its
+ir pass is not a measure of the grid). Setup 0.023413 ns at SS, hold 0.00489 ns
+at FF. The run's figures are recorded in runs/signoff.csv.

@@ -25,12 +25,16 @@ straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 ## Targets and results
 
 Figures come from the runs named in the last column, made with the scripts of
-commit 9ded366 (runs/runs.rst lists every run, and the records beside it
-explain them). Timing, power and IR drop that involve the weight banks rest on
+commit 9ded366, except slice-route-15's, made with those of commit 6461b6a
+(runs/runs.rst lists every run, and the records beside it explain them).
+Timing, power and IR drop that involve the weight banks rest on
 their typical-only Liberty, so they are estimates. The base revision's top is
 slice-leaves-1: the route of slice-route-5 on the views of the signed-off
 partition part-route-5, with its long clock leaves cut and the final stages
-run again (runs/slice-leaves.rst). The ECO revision's top is slice-eco-2, the
+run again (runs/slice-leaves.rst). slice-route-15 is the top built again on
+part-route-6's views with the committed supply grid, and now the signed-off
+base top (runs/slice-route-15.rst); the rows not yet measured on it keep
+slice-leaves-1's figures. The ECO revision's top is slice-eco-2, the
 patch of the exact-product mask on slice-leaves-1 with the views of part-eco-4
 (runs/slice-eco.rst).
 
@@ -53,8 +57,8 @@ patch of the exact-product mask on slice-leaves-1 with the views of part-eco-4
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
 | Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | slice-leaves-1, sign-off |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded in runs/signoff.csv | slice-leaves-1 |
-| Top setup and hold, every mode and corner | no negative slack | setup +8.2 ps at SS, hold +5.4 ps at FF | slice-leaves-1, sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv (slice-leaves-1 before it) | slice-route-15 |
+| Top setup and hold, every mode and corner | no negative slack | setup +23.4 ps at SS, hold +4.9 ps at FF | slice-route-15, sign-off |
 | Top slew | 320 ps data, 60 ps clock at TT | both pass; worst clock pin 45.6 ps at TT, was 81.4 | slice-leaves-1, sign-off |
 | Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (rtl: 55 of 11,654 compare points by 20,000 random cycles) | slice-leaves-1, sign-off |
 | Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | slice-leaves-1, sign-off |
@@ -66,7 +70,7 @@ patch of the exact-product mask on slice-leaves-1 with the views of part-eco-4
 | Top registers' clock spread, SS | near the partition's own (59 ps) | 118 ps (latest arrivals within 53 ps), was 375 (missed, see Status) | slice-leaves-1, `make targets-slice` |
 | Skew from a partition's boundary flops to the top's registers, SS / FF | about 25 ps beyond the partition's own 33 ps range (specification, Skew at the top's registers) | -18 to +33 ps / -26 to +20 ps | slice-leaves-1, `make targets-slice` |
 | Top hold cells | in the hundreds | 787 (580 at the tree, 187 at global route, 20 at the repair stages), was about 3,200 | slice-leaves-1 |
-| Top detailed route | no violation | 0 after the repair stages | slice-route-5, slice-leaves-1 |
+| Top detailed route | no violation | 0 after the repair stage; 38 minutes on eight threads, 2 h 4 min from synthesis to GDS | slice-route-15 |
 | Top views for the chip | LEF and Liberty at SS, TT and FF | built | `make slice-abstract`, slice-leaves-1 |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved) | `make mutant-proof`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
@@ -160,11 +164,9 @@ Missed targets and known weaknesses:
   (C10): slice-route-14 routed in 41 minutes on four threads. Its GDS failed
   lvs on a generated via whose name the partition also uses, so the rail
   vias now have three columns and `make slice-via-check` compares the names.
-  slice-route-15, built with the committed grid in 2 h 4 min, passed every
-  sign-off check but levels, which looked for the partition's own run in a
-  build folder that did not hold it (runs/slice-route-15.rst). Its flat
-  timing passes. slice-leaves-1 stays the signed-off top until a whole run
-  of the committed grid passes.
+  slice-route-15, built with the committed grid in 2 h 4 min, gives SIGNOFF
+  PASS, recorded in runs/signoff.csv, and its flat timing, scan shift,
+  four-state and targets scripts pass (runs/slice-route-15.rst).
 - The top's timing repair stage after routing (`eco_timing.tcl`) changes a
   few nets and routes them again, and what extraction then shows varies: in
   slice-route-8 four pins over the slew limit, in slice-route-14 one scan

@@ -108,10 +108,12 @@ part-clock:
 	done > $(PART_WORK)/clock_$(CLOCK_STAGE).txt
 	grep -h "^Corner\|latency$$\|skew$$" $(PART_WORK)/clock_$(CLOCK_STAGE).txt
 
-# Sign-off of the routed partition
+# Sign-off of the routed partition. SIGNOFF_RELEASE = --release adds the release bars (make signoff sets it):
+# nothing may then be pending, and the partition's reset bench no longer counts
 PART_SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_RELEASE ?=
 part-signoff:
-	$(SIGNOFF) run signoff/beq_part.toml --out $(BUILD)/signoff/beq_part_full -j $(PART_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/beq_part.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/beq_part_full -j $(PART_SIGNOFF_CORES)
 
 # Abstract views for the top, from the database named by ABSTRACT_SOURCE, one corner a session
 ABSTRACT_SOURCE ?= 6_final

@@ -11,7 +11,9 @@ SLICE_ECO_FINAL := $(BUILD)/beq_slice/results/asap7/beq_slice/eco
 
 # The partition first, since the top is built on its routed views, and the base revision's layout before the ECO,
 # which patches it. Independent branches then run side by side, with thread counts that add up to 15 cores. Each
-# step stops the run on a failure, which is then the next work. A check listed in signoff/pending does not stop it.
+# step stops the run on a failure, which is then the next work. Every whole sign-off run here is a release run
+# (--release): it runs every check and bars any pending row.
+signoff: export SIGNOFF_RELEASE = --release
 signoff:
 	$(MAKE) part-final
 	$(MAKE) part-abstract ABSTRACT_SOURCE=6_final
@@ -54,10 +56,10 @@ signoff-eco-checks:
 	$(MAKE) slice-eco-abstract
 
 part-eco-signoff: eco-cases
-	$(SIGNOFF) run signoff/beq_part_eco.toml --out $(BUILD)/signoff/beq_part_eco_full -j $(PART_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/beq_part_eco.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/beq_part_eco_full -j $(PART_SIGNOFF_CORES)
 
 slice-eco-signoff: eco-cases
-	$(SIGNOFF) run signoff/beq_slice_eco.toml --out $(BUILD)/signoff/beq_slice_eco_full -j $(SLICE_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/beq_slice_eco.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/beq_slice_eco_full -j $(SLICE_SIGNOFF_CORES)
 
 slice-eco-abstract:
 	$(MAKE) slice-abstract SLICE_RESULTS=$(SLICE_ECO_FINAL) PART_RESULTS=$(PART_ECO_FINAL) SLICE_WORK=$(SLICE_WORK)/eco

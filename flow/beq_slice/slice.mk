@@ -162,7 +162,7 @@ slice-abstract:
 
 SLICE_SIGNOFF_CORES ?= $(SLICE_NUM_CORES)
 slice-signoff:
-	$(SIGNOFF) run signoff/beq_slice.toml --out $(BUILD)/signoff/beq_slice_full -j $(SLICE_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/beq_slice.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/beq_slice_full -j $(SLICE_SIGNOFF_CORES)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

@@ -161,7 +161,7 @@ slice-eco-layout: eco-rtl
 	$(SLICE_ECO_ORFS) do-6_report do-gds
 
 # Setup and clock slew of the top's ECO against the first final report's parasitics, then the final stage again.
-# Not yet part of slice-eco-layout: it has not run to its end on a routed ECO top.
+# Not part of slice-eco-layout: on slice-eco-3 it ran to its end and changed nothing.
 slice-eco-timing:
 	env ECO_BASE=$(SLICE_RESULTS) ECO_RESULTS=$(SLICE_ECO_RESULTS) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 	  PART_LIB_SLOW=$(PART_ECO_RESULTS)/beq_part_slow.lib PART_LIB_FAST=$(PART_ECO_RESULTS)/beq_part_fast.lib \

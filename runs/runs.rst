@@ -375,6 +375,15 @@ typical-only Liberty, so it is an estimate.
      - 6 router after 38 minutes, 0 after the repair stage; deck PASS
      - 95.7% of the die as placed cells and partitions
      - 2 h 4 min to GDS on eight threads; SIGNOFF PASS on the repeated whole run, recorded; flat timing, scan shift, four-state and targets PASS
+   * - slice-eco-3
+     - ECO on slice-route-15 with part-eco-5's views, GDS, whole sign-off
+     - 0 (+14.5)
+     - 0
+     - 0 (+4.9 at FF)
+     - 0
+     - 0 router, deck PASS
+     - 95.7% of the die as placed cells and partitions
+     - 29 of 50 cells changed; SIGNOFF PASS, 30 checks, recorded; flat timing, scan shift and four-state PASS
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.

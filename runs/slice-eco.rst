@@ -185,5 +185,36 @@ partition until 15 minutes in, so its power check counted the partitions
 without their own runs' power, and its power and ir figures are not those of
 a sign-off. Its checks up to lvs passed (frozen, equiv, rtl, slack, clocks,
 electrical, routing, gatesim among them); it was stopped during its deck, to
-leave the machine to the base top's run. The ECO top is therefore not signed off, and no figure of
-it is recorded in runs/signoff.csv.
+leave the machine to the base top's run. Neither run is a sign-off.
+
+slice-eco-3: the third whole run on this ECO top (named slice-eco-3 in the
+run table) started with the ECO partition's run (part-eco-5) already in the
+build folder's sign-off runs. It gives SIGNOFF PASS beq_slice_eco with 30
+checks, recorded in runs/signoff.csv:
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  slack        33 of 33 items passed, 437 s
+    PASS  power        4 of 4 items passed, 632 s
+            note: each beq_part counts with the 30.44 mW of its own run
+    PASS  lvs          7 of 7 items passed, 749 s
+    PASS  clocks       16 of 16 items passed, 797 s
+    PASS  ir           2 of 2 items passed, 962 s
+    PASS  rtl          7 of 7 items passed, 1653 s
+    PASS  gatesim      24 of 24 items passed, 1919 s
+    PASS  mutants      2 of 2 items passed, 3639 s
+    PASS  drc          3 of 3 items passed, 7580 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... synth_cells=11312 ... power_mw=251.17 period_ns=0.943 setup_slack_ns=0.014473 hold_slack_ns=0.004887
+    SIGNOFF PASS beq_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The run took 2 h 7 min on three threads beside other runs, most of it in the
+deck. On the same ECO top, ``make signoff-eco-checks`` passed: four-state on
+both ECO netlists, scan shift through all 9 chains (4,550 bits each), flat
+timing in both modes (func: setup +14.5 ps at SS, hold +4.9 ps at FF; shift:
+setup +709.8 ps at SS, hold +4.9 ps at FF), and the ECO top's views at the
+three corners. ``make eco-budget-slice`` counts 29 cells added (24 patch
+cells and 5 buffers), none moved or resized, and 5 removed, of the budget
+of 50.

@@ -34,8 +34,8 @@ partition part-route-5, with its long clock leaves cut and the final stages
 run again (runs/slice-leaves.rst). slice-route-15 is the top built again on
 part-route-6's views with the committed supply grid, and now the signed-off
 base top (runs/slice-route-15.rst); the rows not yet measured on it keep
-slice-leaves-1's figures. The ECO revision's top is slice-eco-2, the
-patch of the exact-product mask on slice-leaves-1 with the views of part-eco-4
+slice-leaves-1's figures. The ECO revision's top is slice-eco-3, the
+patch of the exact-product mask on slice-route-15 with the views of part-eco-5
 (runs/slice-eco.rst).
 
 | Target | Specification | Measured | Run |
@@ -76,9 +76,9 @@ patch of the exact-product mask on slice-leaves-1 with the views of part-eco-4
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
 | ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | part-eco-4, `make eco-budget-part` |
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; setup +26.8 ps, hold +23.9 ps | part-eco-4 |
-| ECO top: cells added, moved or resized | at most 50 | 28 added (24 patch cells and 4 buffers), 5 removed, none moved or resized | slice-eco-2, `make eco-budget-slice` |
-| ECO top sign-off | SIGNOFF PASS | not signed off: on slice-route-15 the ECO top passed every check up to lvs, slack and clocks among them (setup +14.5 ps, hold +4.9 ps), but that run counted the partitions without their own runs' power and was stopped during its deck (runs/slice-eco.rst); slice-eco-2 missed setup by 1.4 ps | slice-route-15's ECO, slice-eco-2 |
-| ECO top, flat timing, scan shift, four-state | as the base | scan shift and four-state PASS; flat timing misses setup by 1.4 ps at SS (func), passes hold (+5.3 ps at FF) and shift mode | slice-eco-2 |
+| ECO top: cells added, moved or resized | at most 50 | 29 added (24 patch cells and 5 buffers), 5 removed, none moved or resized | slice-eco-3, `make eco-budget-slice` |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded in runs/signoff.csv; setup +14.5 ps at SS, hold +4.9 ps at FF, 251.2 mW (estimate) | slice-eco-3 |
+| ECO top, flat timing, scan shift, four-state | as the base | PASS: flat timing in both modes (func setup +14.5 ps at SS, hold +4.9 ps at FF), 9 chains flushed, four-state at both levels | slice-eco-3, `make signoff-eco-checks` |
 
 ## Status
 
@@ -116,21 +116,17 @@ corners. One target of the plan stays missed: the top's registers spread over
 The ECO of the exact-product mask has its RTL, bench (which names the first
 vector of each new mask) and function sign-off at both levels. On the layout
 the partition's ECO (part-eco-4) adds 64 cells of the budget of 150, moves
-none and passes its whole sign-off. The top's ECO (slice-eco-2, on
-slice-leaves-1 with part-eco-4's views) adds 28 cells of the budget of 50,
-moves and resizes none, and routes clean. Its patch is now right: equiv, rtl
-and gate-level simulation pass, where slice-eco-1 left bits 2 to 15 of the
+none and passes its whole sign-off. The top's ECO is signed off:
+slice-eco-3, the patch on slice-route-15 with part-eco-5's views, adds 29
+cells of the budget of 50, moves and resizes none, routes clean and gives
+SIGNOFF PASS beq_slice_eco (30 checks, recorded in runs/signoff.csv), with
+flat timing, scan shift and four-state passing on its netlists
+(runs/slice-eco.rst). Its first try, slice-eco-2 on slice-leaves-1, missed
+setup by 1.4 ps at SS behind one of the patch's gates and the clock slew of
+8 pins on the leaf that the new register joined, and its configuration still
+named the first patch's swept cells; slice-eco-1 had left bits 2 to 15 of the
 reserved-packet counter counting opcode 0x8, which the planner's check now
-finds (runs/slice-eco.rst). The ECO top is not signed off. Its whole run
-failed frozen, because the configuration still named the first patch's
-swept cells (with the new names frozen passes on its own), setup by 1.4 ps at
-SS at bit 15 of that counter, behind one of the patch's gates, and the clock
-slew of 8 pins at 69 ps at TT on the leaf that the new register joined. On
-slice-route-15 the same ECO, with the timing stage after it, passes slack and
-clocks, so signoff/pending holds no row any more; its one whole run did not
-count the partitions' own power and is not a sign-off (runs/slice-eco.rst).
-The hand-off views of both revisions build (`make handoff`), the ECO top's
-from slice-eco-2's unsigned layout.
+finds. The hand-off views of both revisions build (`make handoff`).
 
 Missed targets and known weaknesses:
 
@@ -150,9 +146,10 @@ Missed targets and known weaknesses:
   million source combinations, and random above that. Its proof is the
   sign-off's equivalence check.
 - The top's ECO stage repairs slew with buffers only, against wires estimated
-  from placement. A later stage that repairs setup and clock slew against the
-  final parasitics is written (`make slice-eco-timing`) but has not run to its
-  end, so slice-eco-layout does not call it yet.
+  from placement. A later stage that repairs timing and clock slew against the
+  final parasitics (`make slice-eco-timing`, with setup and hold repair by the
+  ECO's own cells) ran to its end on slice-eco-3 and changed nothing there;
+  slice-eco-layout, and so `make signoff`, does not call it.
 - The mutant proof was not run on the ECO partition, and the ECO bench's
   first-vector checks accept a window of two vectors.
 - The partition views carry no power figure, so the slice's power adds each
@@ -241,7 +238,7 @@ build/beq_slice, where the top's flow reads the routed views.
 | `make mutant-proof`, `mutant-proof-bad` | the miter of the partition and its surviving mutant, bounded and proved, and the miter failing on two observable mutants |
 | `make eco-rtl`, `function-slice-eco`, `function-part-eco`, `eco-bench-bad` | the ECO revision's sources from eco/, its function sign-off, and its bench failing on the frozen RTL and broken copies |
 | `make part-eco`, `slice-eco-layout`, `eco-budget`, `eco-budget-bad`, `eco-check-bad` | the ECO on each level's routed database, the count of changed cells against the budget, and the planner's check failing on a wrong patch of the counter |
-| `make slice-eco-timing` | setup and clock slew of the top's ECO repaired against its final parasitics (not yet run to its end) |
+| `make slice-eco-timing` | setup, hold and clock slew of the top's ECO repaired against its final parasitics (not called by `make signoff`) |
 | `make part-eco-signoff`, `slice-eco-signoff` | the whole sign-off run of each ECO level |
 | `make signoff`, `handoff` | both revisions of every level from a clean checkout to GDS with the command and the own checks, then the hand-off views of both revisions |
 

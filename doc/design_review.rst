@@ -210,7 +210,11 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        the partitions' boundary flops is -18 to +33 ps, 787 hold cells were
        needed, and hold passes at every corner and in flat timing; the
        spread stays above 59 ps (101 ps before the long clock leaves were
-       cut, which clocks their registers earlier)
+       cut, which clocks their registers earlier). In slice-route-15, the
+       signed-off top, the spread is 172 ps: the 118 free registers on
+       leaves cut after routing arrive up to 595 ps, while the other free
+       registers spread over 106 ps and the gated ones over 95 ps
+       (runs/slice-route-15.rst, Where the spread comes from)
    * - C2
      - Flat timing missed hold by 19.7 ps where the top's sign-off, timing
        each partition by its view, saw 9.3 ps. The view gave each

@@ -38,8 +38,52 @@ Build
      - 2 h 4 min
 
 The top's registers spread over 172.1 ps at SS (423.3 to 595.4 ps), against
-127.5 ps in slice-route-14 and 118 ps in slice-leaves-1; which leaf holds the
-latest registers was not read.
+127.5 ps in slice-route-14 and 118 ps in slice-leaves-1.
+
+Where the spread comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An OpenROAD session on this database and its SPEF at SS, with the grouping
+of ``scripts/check_targets.tcl`` (free or behind a clock gate) and one line
+per register (its clock net, place and arrivals), read the late tail. The
+session's script was a one-off and is not kept in the repository. Earliest
+early arrival to latest late arrival, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Spread
+     - Late arrivals within
+   * - free, on the tree builder's leaves
+     - 834
+     - 106.0 (423.3 to 529.3)
+     - 42.5
+   * - free, on leaves cut after routing (``clock_leaf_*``)
+     - 118
+     - 156.4 (439.0 to 595.4)
+     - 91.8
+   * - behind a clock gate
+     - 2048
+     - 95.4 (434.4 to 529.8)
+     - 32.3
+
+Every register later than 530 ps hangs on a leaf that
+``flow/beq_slice/clock_leaves.tcl`` cut off after routing. The latest, 594
+to 595 ps, are four registers of ``u_replay`` and ``u_spine`` near x = 192
+um on ``clock_leaf_8`` and ``clock_leaf_9``; the next are on
+``clock_leaf_14``, ``_17``, ``_13`` and ``_16`` (545 to 564 ps), with 1 to
+12 registers each. The stage keeps every register's number of stages, but a
+part's new buffer hangs on the branch net above the old leaf at the part's
+centre, so that net gains a wire to it and a load, and a small part's
+buffer arrives late. Without those leaves the free registers would spread
+about as the gated ones do (106 against 95 ps), which is still above the
+partition's 59 ps, since the whole range carries the early and late derates
+of an insertion of about 480 ps. A cut that feeds each new buffer from the
+branch's driver with the same wire as the old one, or that balances the
+parts after the cut, is the next step for C1; it needs a new top route and
+was not tried.
 
 The whole sign-off run
 ----------------------

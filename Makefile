@@ -181,7 +181,7 @@ ci:
 	$(MAKE) -j $(CI_JOBS) PART_WORK=$(CI_WORK)/beq_part SLICE_WORK=$(CI_WORK)/beq_slice NUM_CORES=$(CI_CORES) \
 		SLICE_NUM_CORES=$(CI_CORES) SIGNOFF_CORES=$(CI_CORES) ci-checks
 
-ci-checks: ci-quick function-slice function-part ci-part-checks early-part early-slice
+ci-checks: ci-quick function-slice function-part ci-part-checks early-part early-slice mutant-proof-eco
 
 # One at a time, since fourstate and fourstate-bad write the same cell models
 ci-quick:

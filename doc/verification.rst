@@ -161,9 +161,13 @@ check on two observable mutants of ``beq_part``, and each gives a trace: the
 bank select kept through a core reset (at cycle 4, where the copies write
 different banks) and the read data select
 taken from the current cycle instead of the read cycle (at cycle 18, with a
-swap on the beat 0 right after a replay). The check runs on the base
-revision's RTL only. The figures below come from both targets at commit
-06d2f9e.
+swap on the beat 0 right after a replay). ``make mutant-proof-eco`` runs the
+same miter on the ECO revision's partition (``MUTANT_RTL`` names the copy
+under build/eco), whose whole sign-off run leaves the same survivor; the
+patch adds the mask flops and gates but changes neither the beat valid nor
+the ports, and the bounded check and the proof pass there too (3.9 minutes
+together on one thread, at the commit that added the target). It runs in
+CI. The figures below come from both base targets at commit 06d2f9e.
 
 .. list-table:: Runs of the formal check
    :header-rows: 1
@@ -383,7 +387,8 @@ The project's own checks
    * - ``make mutant-proof``
      - The miter of ``beq_part`` and its surviving beat-valid mutant, a
        bounded check of 48 cycles and a proof for all cycles (see Formal check
-       of the beat-valid mutant). ``make mutant-proof-bad`` shows the bounded
+       of the beat-valid mutant). ``make mutant-proof-eco`` runs it on the
+       ECO revision's partition. ``make mutant-proof-bad`` shows the bounded
        check failing on two observable mutants.
    * - ``make model-test``
      - The Python model against hand-worked edge cases, including a check

@@ -5,25 +5,27 @@ FORMAL_JOB := tests/formal/beq_part_mutant.sby
 MUTANT_CASES := tests/cases/part_mutant
 MUTANT_SURVIVOR := beat_valid_in_reset
 MUTANT_PROOF_TIME_LIMIT := 1200
+# The partition's sources: the frozen RTL, or the ECO revision's copy for mutant-proof-eco
+MUTANT_RTL ?= rtl
 
-.PHONY: mutant-proof mutant-proof-bad
+.PHONY: mutant-proof mutant-proof-bad mutant-proof-eco
 
-# The mutant's copy of rtl/beq_part.sv under its own module name, which the case's sed script must change
+# The mutant's copy of beq_part.sv under its own module name, which the case's sed script must change
 # $(1) is the work folder and $(2) the case.
 define mutant_source
 	rm -rf $(1)
 	mkdir -p $(1)
-	sed 's/^module beq_part #/module beq_part_mutant #/' rtl/beq_part.sv > $(1)/renamed.sv
+	sed 's/^module beq_part #/module beq_part_mutant #/' $(MUTANT_RTL)/beq_part.sv > $(1)/renamed.sv
 	grep -q '^module beq_part_mutant #' $(1)/renamed.sv || \
-		{ echo "mutant proof: no module line to rename in rtl/beq_part.sv"; exit 1; }
+		{ echo "mutant proof: no module line to rename in $(MUTANT_RTL)/beq_part.sv"; exit 1; }
 	sed -f $(MUTANT_CASES)/$(2).sed $(1)/renamed.sv > $(1)/beq_part_mutant.sv
 	! cmp -s $(1)/renamed.sv $(1)/beq_part_mutant.sv || \
-		{ echo "mutant proof: $(2).sed changes nothing in rtl/beq_part.sv"; exit 1; }
+		{ echo "mutant proof: $(2).sed changes nothing in $(MUTANT_RTL)/beq_part.sv"; exit 1; }
 endef
 
 # One task of the miter, bmc or prove. Its exit status goes to $(1)/$(2).rc and its log to $(1)/$(2).log.
 define mutant_task
-	BEQ_MUTANT=$(1)/beq_part_mutant.sv timeout $(MUTANT_PROOF_TIME_LIMIT) \
+	BEQ_MUTANT=$(1)/beq_part_mutant.sv BEQ_RTL=$(abspath $(MUTANT_RTL)) timeout $(MUTANT_PROOF_TIME_LIMIT) \
 		sby -f --prefix $(1)/run $(FORMAL_JOB) $(2) > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).rc
 	grep "summary: \(engine\|Elapsed clock\|  failed\)\|DONE" $(1)/$(2).log || true
 endef
@@ -42,7 +44,11 @@ mutant-proof:
 	$(call mutant_pass,$(FORMAL_WORK)/$(MUTANT_SURVIVOR),bmc)
 	$(call mutant_task,$(FORMAL_WORK)/$(MUTANT_SURVIVOR),prove)
 	$(call mutant_pass,$(FORMAL_WORK)/$(MUTANT_SURVIVOR),prove)
-	@echo "mutant-proof: PASS, the miter shows no difference of $(MUTANT_SURVIVOR) from beq_part"
+	@echo "mutant-proof: PASS, the miter shows no difference of $(MUTANT_SURVIVOR) from beq_part ($(MUTANT_RTL))"
+
+# The same survivor in the ECO revision's partition, whose whole sign-off run leaves it too
+mutant-proof-eco: eco-rtl
+	$(MAKE) mutant-proof MUTANT_RTL=$(ECO_WORK)/rtl FORMAL_WORK=$(FORMAL_WORK)/eco
 
 # Two observable mutants, each of which the bounded check must fail with a trace
 define mutant_fail

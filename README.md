@@ -72,7 +72,7 @@ patch of the exact-product mask on slice-route-15 with the views of part-eco-5
 | Top hold cells | in the hundreds | 787 (580 at the tree, 187 at global route, 20 at the repair stages), was about 3,200 | slice-leaves-1 |
 | Top detailed route | no violation | 0 after the repair stage; 38 minutes on eight threads, 2 h 4 min from synthesis to GDS | slice-route-15 |
 | Top views for the chip | LEF and Liberty at SS, TT and FF | built | `make slice-abstract`, slice-leaves-1 |
-| Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved) | `make mutant-proof`, in CI |
+| Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved), in both revisions | `make mutant-proof`, `mutant-proof-eco`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
 | ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | part-eco-4, `make eco-budget-part` |
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; setup +26.8 ps, hold +23.9 ps | part-eco-4 |
@@ -150,8 +150,7 @@ Missed targets and known weaknesses:
   final parasitics (`make slice-eco-timing`, with setup and hold repair by the
   ECO's own cells) ran to its end on slice-eco-3 and changed nothing there;
   slice-eco-layout, and so `make signoff`, does not call it.
-- The mutant proof was not run on the ECO partition, and the ECO bench's
-  first-vector checks accept a window of two vectors.
+- The ECO bench's first-vector checks accept a window of two vectors.
 - The partition views carry no power figure, so the slice's power adds each
   partition's own run.
 - The top's detailed route took hours once fewer than 100 violations were
@@ -204,8 +203,9 @@ in one run.
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
 It runs the model's self-test, checks that the committed test cases match their
 generator, runs the four-state reset check, the reset probe, the decoder's
-counter bench, the formal check of the partition's surviving mutant, the ECO
-planner's check on a wrong patch and the view step on a repeated check, runs
+counter bench, the formal check of the partition's surviving mutant in both
+revisions, the ECO planner's check on a wrong patch and the view step on a
+repeated check, runs
 the function sign-off (bench, coverage, mutants) at both levels, takes the
 partition through placement with its floorplan and scan checks (including the
 checks that must fail on broken inputs), and runs the early sign-off on the
@@ -235,7 +235,7 @@ build/beq_slice, where the top's flow reads the routed views.
 | `make slice-abstract` | the routed top's LEF and its Liberty for each corner, one corner a session |
 | `make view-check`, `view-check-bad`, `view-arcs-bad` | the partition's fast view against the flat partition in a wrapper, its failure on an uncorrected view, and the view step refusing a repeated check |
 | `make counter-wrap`, `counter-wrap-bad` | every status counter of the decoder through its wrap, and the bench failing on broken counters |
-| `make mutant-proof`, `mutant-proof-bad` | the miter of the partition and its surviving mutant, bounded and proved, and the miter failing on two observable mutants |
+| `make mutant-proof`, `mutant-proof-eco`, `mutant-proof-bad` | the miter of the partition and its surviving mutant, bounded and proved, in each revision, and the miter failing on two observable mutants |
 | `make eco-rtl`, `function-slice-eco`, `function-part-eco`, `eco-bench-bad` | the ECO revision's sources from eco/, its function sign-off, and its bench failing on the frozen RTL and broken copies |
 | `make part-eco`, `slice-eco-layout`, `eco-budget`, `eco-budget-bad`, `eco-check-bad` | the ECO on each level's routed database, the count of changed cells against the budget, and the planner's check failing on a wrong patch of the counter |
 | `make slice-eco-timing` | setup, hold and clock slew of the top's ECO repaired against its final parasitics (not called by `make signoff`) |

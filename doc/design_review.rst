@@ -228,7 +228,8 @@ tenth. Each row names the run that shows the fix, or says what is still open.
      - ``make view-check`` (fast view against the flat partition in a
        wrapper, within 2 ps), ``make view-check-bad``, ``make flat-timing``
      - fixed: flat timing of slice-route-5 passes in both modes, hold
-       +19.0 ps at SS and +5.1 ps at FF. The shift-mode miss of
+       +19.0 ps at SS and +5.1 ps at FF, and in the release run in both
+       modes and both revisions, hold +4.9 ps at FF. The shift-mode miss of
        slice-route-4 came from the flat script, which read the SDC before
        it let the clock through the clock gates, so the config ports'
        reference register was taken with every gated register unclocked
@@ -255,8 +256,8 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        edge.
      - the deck on every spine edge of the floorplan (0 markers), picture
        runs/images/beq_slice_pdn_edge.png
-     - fixed: sign-off's deck passes on slice-route-5 and slice-leaves-1,
-       on 232 of the die's 1,156 windows; which of them hold a spine edge was
+     - fixed: sign-off's deck passes on slice-route-5, slice-leaves-1 and
+       the release run's top, on 232 of the die's 1,156 windows; which of them hold a spine edge was
        not read
    * - C5
      - The top's lockup latches in front of the partitions made 56 partition
@@ -266,9 +267,9 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        joins the partitions' scan pins as its RTL does.
      - ``make part-check`` and ``part-check-bad`` (the latch on every chain),
        partition sign-off (part-route-5)
-     - fixed: equiv and rtl pass on slice-route-5 and slice-leaves-1 in the
-       whole sign-off run, and scan shift flushes all 9 chains of their
-       netlists
+     - fixed: equiv and rtl pass on slice-route-5, slice-leaves-1 and the
+       release run's top in the whole sign-off run, and scan shift flushes
+       all 9 chains of their netlists
    * - C6
      - Eight idle TIELO cells in every partition, left by the RTL's
        ``scan_out`` ties once the chains were stitched.
@@ -292,8 +293,9 @@ tenth. Each row names the run that shows the fix, or says what is still open.
      - low
      - Every figure in the README names its run.
      - the README
-     - fixed in the README, whose top figures now come from slice-leaves-1
-       and slice-eco-2
+     - fixed in the README, whose figures now come from the release run of
+       release 1.0 where it measured them, and name an earlier run where it
+       did not
    * - C9
      - Counter wrap-around was untested.
      - low
@@ -327,7 +329,9 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        with the partition, now changed. slice-route-15, on the committed
        grid, routed in 38 minutes on eight threads, went from synthesis to
        GDS in 2 h 4 min, and passed every sign-off check but levels, which
-       did not find the partition's run in that checkout's build folder
+       did not find the partition's run in that checkout's build folder; run
+       again with that run at hand it gave SIGNOFF PASS, and the release
+       run's top, the same netlist, gave SIGNOFF PASS too
        (runs/slice-route-15.rst)
 
 Noted, not faults

@@ -384,6 +384,17 @@ typical-only Liberty, so it is an estimate.
      - 0 router, deck PASS
      - 95.7% of the die as placed cells and partitions
      - 29 of 50 cells changed; SIGNOFF PASS, 30 checks, recorded; flat timing, scan shift and four-state PASS
+   * - release-1.0
+     - ``make signoff`` from a clean checkout at 76a51df: both levels, both
+       revisions, GDS, whole sign-off with ``--release``
+     - 0 (+23.4 top, +19.2 partition, +14.5 ECO top)
+     - 0
+     - 0 (+4.9 at FF top, +20.2 partition)
+     - 0
+     - 0 router, deck PASS at every level
+     - as part-route-6 and slice-route-15
+     - SIGNOFF PASS at beq_part, beq_part_eco, beq_slice and beq_slice_eco;
+       own checks PASS; 4 h 56 min
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -415,3 +426,5 @@ parentheses. The records below explain the runs that decided something.
 - slice-eco.rst: the ECO of the exact-product mask on the routed top.
 - slice-leaves.rst: the long clock leaves cut on the routed top, its whole
   sign-off run, and two trials of a shorter detailed route.
+- release-1.0.rst: one ``make signoff`` from a clean checkout, the release
+  of both revisions at both levels.

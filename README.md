@@ -24,18 +24,19 @@ straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made with the scripts of
-commit 9ded366, except slice-route-15's, made with those of commit 6461b6a
+Figures come from the release run of release 1.0 at commit 76a51df
+(runs/release-1.0.rst), named "release" in the last column, where that run
+measured them. Its partition, top, ECO partition and ECO top are the same
+netlists as part-route-6, slice-route-15, part-eco-5 and slice-eco-3, so the
+figures that the release run's logs did not give are those runs' (with the
+scripts of commit 6461b6a and later), and a few older ones name
+part-route-5 or slice-leaves-1, made with the scripts of commit 9ded366
 (runs/runs.rst lists every run, and the records beside it explain them).
-Timing, power and IR drop that involve the weight banks rest on
-their typical-only Liberty, so they are estimates. The base revision's top is
-slice-leaves-1: the route of slice-route-5 on the views of the signed-off
-partition part-route-5, with its long clock leaves cut and the final stages
-run again (runs/slice-leaves.rst). slice-route-15 is the top built again on
-part-route-6's views with the committed supply grid, and now the signed-off
-base top (runs/slice-route-15.rst); the rows not yet measured on it keep
-slice-leaves-1's figures. The ECO revision's top is slice-eco-3, the
-patch of the exact-product mask on slice-route-15 with the views of part-eco-5
+Timing, power and IR drop that involve the weight banks rest on their
+typical-only Liberty, so they are estimates. The base top is slice-route-15:
+the top built on part-route-6's views with the committed supply grid
+(runs/slice-route-15.rst). The ECO revision's top is slice-eco-3, the patch
+of the exact-product mask on slice-route-15 with the views of part-eco-5
 (runs/slice-eco.rst).
 
 | Target | Specification | Measured | Run |
@@ -46,39 +47,39 @@ patch of the exact-product mask on slice-route-15 with the views of part-eco-5
 | Mutants, slice level | 85% of 30, 70% of 20 in control | 100%, 100% | `make function-slice` |
 | Mutants, partition level | 85% of 30, 70% of 20 in control | 100%, 95% (96.7%, 95% by the top-level bench alone) | `make function-part` |
 | Coverage, lines and branches | 90% each | 100% and 100% at both levels | `make function-slice`, `function-part` |
-| Partition cells at synthesis | about 26,000 | 28,017 and 4 banks | part-route-5 |
-| Top cells at synthesis | about 13,000 | 11,291 | slice-leaves-1, sign-off |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | part-route-5 |
-| Partition outline and utilization | about 1:2, 52% | 82.188 x 162.270 um (13,337 um2), 52.5% | part-route-5 |
-| Partition setup, SS, 5% OCV | no negative slack | +26.8 ps | part-route-5, sign-off |
-| Partition hold, FF | no negative slack | +23.9 ps | part-route-5, sign-off |
-| Partition static IR drop | 1.0% of the 3% | 0.68% (estimate) | part-route-5, sign-off |
-| Partition power, unmuted workload | reported | 30.4 mW (estimate) | part-route-5, sign-off |
+| Partition cells at synthesis | about 26,000 | 28,017 and 4 banks | release |
+| Top cells at synthesis | about 13,000 | 11,291 | release |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, record check passes against runs/signoff.csv | release |
+| Partition outline and utilization | about 1:2, 52% | 82.188 x 162.270 um (13,337 um2), 52.5% | part-route-5 (the same outline in every later run) |
+| Partition setup, SS, 5% OCV | no negative slack | +19.2 ps | release |
+| Partition hold, FF | no negative slack | +20.2 ps | release |
+| Partition static IR drop | 1.0% of the 3% | 0.70% (estimate) | part-route-6, sign-off; passes in release |
+| Partition power, unmuted workload | reported | 30.42 mW (estimate) | release |
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
-| Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | slice-leaves-1, sign-off |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv (slice-leaves-1 before it) | slice-route-15 |
-| Top setup and hold, every mode and corner | no negative slack | setup +23.4 ps at SS, hold +4.9 ps at FF | slice-route-15, sign-off |
-| Top slew | 320 ps data, 60 ps clock at TT | both pass; worst clock pin 45.6 ps at TT, was 81.4 | slice-leaves-1, sign-off |
-| Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (rtl: 55 of 11,654 compare points by 20,000 random cycles) | slice-leaves-1, sign-off |
-| Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | slice-leaves-1, sign-off |
-| Top static IR drop | 2.0% of the 3% | 0.75% (estimate) | slice-leaves-1, sign-off |
-| Slice power, unmuted workload | reported | 250.9 mW, with each partition at the 30.4 mW of its own run (estimate) | slice-leaves-1, sign-off |
-| Flat timing across both levels | no negative slack | PASS in both modes: setup +8.2 ps at SS, hold +19.6 ps at SS and +5.4 ps at FF | `make flat-timing`, slice-leaves-1 |
-| Scan shift, routed top | every chain flushes | 9 chains of 4,534 bits, PASS | `make scan-shift-slice`, slice-leaves-1 |
-| Four-state, routed netlists | no unknown control output after reset | PASS at both levels | `make fourstate-netlist`, slice-leaves-1 and part-route-5 |
-| Top registers' clock spread, SS | near the partition's own (59 ps) | 118 ps (latest arrivals within 53 ps), was 375 (missed, see Status) | slice-leaves-1, `make targets-slice` |
-| Skew from a partition's boundary flops to the top's registers, SS / FF | about 25 ps beyond the partition's own 33 ps range (specification, Skew at the top's registers) | -18 to +33 ps / -26 to +20 ps | slice-leaves-1, `make targets-slice` |
-| Top hold cells | in the hundreds | 787 (580 at the tree, 187 at global route, 20 at the repair stages), was about 3,200 | slice-leaves-1 |
+| Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | release |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes against runs/signoff.csv (first recorded on slice-route-15) | release |
+| Top setup and hold, every mode and corner | no negative slack | setup +23.4 ps at SS, hold +4.9 ps at FF | release |
+| Top slew | 320 ps data, 60 ps clock at TT | both pass (release); worst clock pin 45.6 ps at TT in slice-leaves-1, was 81.4 | release, slice-leaves-1 |
+| Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (release); in slice-leaves-1 rtl settled 55 of 11,654 compare points by 20,000 random cycles | release, slice-leaves-1 |
+| Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | release |
+| Top static IR drop | 2.0% of the 3% | passes (release); 0.75% in slice-leaves-1 (estimate) | release, slice-leaves-1 |
+| Slice power, unmuted workload | reported | 250.97 mW, with each partition at the 30.42 mW of its own run (estimate) | release |
+| Flat timing across both levels | no negative slack | PASS in both modes at SS and FF: func setup +23.4 ps at SS, hold +4.9 ps at FF; shift setup +709.8 ps, hold +4.9 ps | `make flat-timing`, release |
+| Scan shift, routed netlists | every chain flushes | PASS: 8 chains in the partition, 9 chains of 4,534 bits at the top | `make scan-shift-part`, `scan-shift-slice`, release |
+| Four-state, routed netlists | no unknown control output after reset | PASS at both levels, in both revisions | `make fourstate-netlist`, release |
+| Top registers' clock spread, SS | near the partition's own (59 ps) | missed: 172.1 ps (423.3 to 595.4 ps); 118 ps in slice-leaves-1, 375 in slice-route-2 (see Status) | slice-route-15, `make targets-slice` |
+| Skew from a partition's boundary flops to the top's registers, SS / FF | about 25 ps beyond the partition's own 33 ps range (specification, Skew at the top's registers) | missed: -9.8 to +111.2 ps / -19.7 to +88.9 ps, the late end on the leaves cut after routing; -18 to +33 ps / -26 to +20 ps in slice-leaves-1 | slice-route-15, `make targets-slice` |
+| Top hold cells | in the hundreds | 696 (490 at the tree, 141 at global route, 65 at the timing rounds), was about 3,200 | slice-route-15 |
 | Top detailed route | no violation | 0 after the repair stage; 38 minutes on eight threads, 2 h 4 min from synthesis to GDS | slice-route-15 |
-| Top views for the chip | LEF and Liberty at SS, TT and FF | built | `make slice-abstract`, slice-leaves-1 |
+| Views for the chip, both levels and revisions | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | 37 files built | `make handoff`, release |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved), in both revisions | `make mutant-proof`, `mutant-proof-eco`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
-| ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | part-eco-4, `make eco-budget-part` |
-| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv; setup +26.8 ps, hold +23.9 ps | part-eco-4 |
-| ECO top: cells added, moved or resized | at most 50 | 29 added (24 patch cells and 5 buffers), 5 removed, none moved or resized | slice-eco-3, `make eco-budget-slice` |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded in runs/signoff.csv; setup +14.5 ps at SS, hold +4.9 ps at FF, 251.2 mW (estimate) | slice-eco-3 |
-| ECO top, flat timing, scan shift, four-state | as the base | PASS: flat timing in both modes (func setup +14.5 ps at SS, hold +4.9 ps at FF), 9 chains flushed, four-state at both levels | slice-eco-3, `make signoff-eco-checks` |
+| ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | `make eco-budget`, release |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes; setup +19.2 ps at SS, hold +21.4 ps at FF, 30.44 mW (estimate) | release |
+| ECO top: cells added, moved or resized | at most 50 | 29 added (24 patch cells and 5 buffers), 5 removed, none moved or resized | `make eco-budget`, release |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record check passes; setup +14.5 ps at SS, hold +4.9 ps at FF, 251.17 mW (estimate) | release |
+| ECO revision, flat timing, scan shift, four-state | as the base | PASS: flat timing in both modes (func setup +14.5 ps at SS, hold +4.9 ps at FF), 8 partition chains and 9 top chains of 4,550 bits flushed, four-state at both levels | release |
 
 ## Status
 
@@ -88,51 +89,45 @@ patch (eco/rtl.patch) that `make eco-rtl` applies to a copy.
 
 Closed: the specification and the reference model, the RTL of both levels,
 the top-level bench with twelve runs, mutants and coverage in CI, the
-four-state reset check, the reset probe, the counter wrap bench, and the
-partition. The partition `beq_part` is signed off: `signoff run
-signoff/beq_part.toml` gives SIGNOFF PASS on part-route-5, recorded in
-runs/signoff.csv. Its chains end in lockup latches of its own, it holds no
-idle cell apart from the tree builder's dummy loads on its clock nets, and its
-views match the flat partition for hold (doc/design_review.rst, Physical
-review, C2, C5, C6). The ECO partition `beq_part_eco` is signed off too
-(part-eco-4, recorded). Built again from an empty build folder on a new
-machine at 54ea89e, the partition (part-route-6, 66 minutes) and its ECO
-(part-eco-5) both give SIGNOFF PASS with their figures within the record's
-tolerance, and scan shift and the targets script pass on both
-(runs/part-route.rst, runs/part-eco.rst).
+four-state reset check, the reset probe, the counter wrap bench, both levels
+of both revisions to GDS, and their sign-off. One `make signoff` from a clean
+checkout with an empty build folder rebuilt all four levels and gave SIGNOFF
+PASS for `beq_part`, `beq_part_eco`, `beq_slice` and `beq_slice_eco`, each
+run with `--release`, with flat timing, scan shift, four-state, the targets
+scripts, the via-name check and the ECO budget passing, in 4 h 56 min (release
+1.0, runs/release-1.0.rst). signoff/pending holds no row.
 
-The slice `beq_slice` is signed off: `signoff run signoff/beq_slice.toml`
-gives SIGNOFF PASS with 30 checks on slice-leaves-1, recorded in
-runs/signoff.csv. slice-route-5 was the first route of the top to end with no
-violation, after the spine's cells were spread evenly and the repair stage
-learned to take a supply via stack out of the router's way. Its only open
-check was the clock slew of 22 pins on long leaves of the register tree, and
-a stage after routing now cuts such leaves (runs/slice-leaves.rst). Flat
-timing passes in both modes at SS and FF, scan shift flushes all 9 chains,
-four-state and the targets script pass, and the top's views build at all three
-corners. One target of the plan stays missed: the top's registers spread over
-118 ps at SS against the partition's 59 ps, while hold passes everywhere.
+The partition's chains end in lockup latches of its own, it holds no idle
+cell apart from the tree builder's dummy loads on its clock nets, and its
+views, written one corner a session from an SDC without a driving cell, match
+the flat partition for hold (doc/design_review.rst, Physical review, C2, C5,
+C6). The top's core clock is the designed trunk with the top's registers on
+one register tree (C1), its broadcast, `scan_en` and `test_mode` nets are
+buffer trees (C3), and its supply grid keeps the spine's via stacks off the
+partitions' edges (C4, C10).
 
-The ECO of the exact-product mask has its RTL, bench (which names the first
-vector of each new mask) and function sign-off at both levels. On the layout
-the partition's ECO (part-eco-4) adds 64 cells of the budget of 150, moves
-none and passes its whole sign-off. The top's ECO is signed off:
-slice-eco-3, the patch on slice-route-15 with part-eco-5's views, adds 29
-cells of the budget of 50, moves and resizes none, routes clean and gives
-SIGNOFF PASS beq_slice_eco (30 checks, recorded in runs/signoff.csv), with
-flat timing, scan shift and four-state passing on its netlists
-(runs/slice-eco.rst). Its first try, slice-eco-2 on slice-leaves-1, missed
-setup by 1.4 ps at SS behind one of the patch's gates and the clock slew of
-8 pins on the leaf that the new register joined, and its configuration still
-named the first patch's swept cells; slice-eco-1 had left bits 2 to 15 of the
-reserved-packet counter counting opcode 0x8, which the planner's check now
-finds. The hand-off views of both revisions build (`make handoff`).
+The ECO of the exact-product mask has its RTL as a patch, its bench (which
+names the first vector of each new mask) and its function sign-off at both
+levels. On the layout the partition's ECO adds 64 cells of the budget of 150
+and the top's 29 of 50, neither moves or resizes a cell, both route clean, and
+equiv and rtl prove each ECO netlist against the patched RTL. slice-eco-1 had
+left bits 2 to 15 of the reserved-packet counter counting opcode 0x8, which
+the planner's check now finds; slice-eco-2, on an older top, missed setup by
+1.4 ps (runs/slice-eco.rst).
 
 Missed targets and known weaknesses:
 
-- The top's registers spread over 118 ps at SS against the partition's 59 ps
-  (C1). Hold passes everywhere with 787 delay cells, and the setup margin at
-  the top is 8.2 ps.
+- The top's registers spread over 172.1 ps at SS in slice-route-15, against
+  the partition's 59 ps, and their skew to a partition's boundary flops
+  reaches +111.2 ps at SS (C1, open). Three builds have missed it:
+  slice-leaves-1 (118 ps), slice-route-14 (127.5 ps) and slice-route-15. In
+  slice-route-15 every register later than 530 ps hangs on a leaf that the
+  stage after routing (`flow/beq_slice/clock_leaves.tcl`) cut: it hangs each
+  new leaf buffer on the branch net above the old leaf, so a small part
+  arrives late. Without those leaves the free registers spread over 106 ps and
+  the gated ones over 95 ps (runs/slice-route-15.rst). Feeding each new buffer
+  from the branch's driver, or balancing the parts after the cut, was not
+  tried. Hold and setup pass everywhere, with 696 hold cells at the top.
 - The partition's `test_mode` pin is an unbuffered load of 22.8 fF inside the
   partition, and `cfg_clk` uses the tree builder's own tree (spread 81 ps at
   FF).
@@ -157,12 +152,11 @@ Missed targets and known weaknesses:
   left (slice-route-8: 3 h 23 min, 59 left), because the supply via stacks'
   M6 pads stood in the middle of the spine at every strap column. The grid
   now keeps those stacks on the spine's edge straps, with wider M5 straps
-  (C10): slice-route-14 routed in 41 minutes on four threads. Its GDS failed
-  lvs on a generated via whose name the partition also uses, so the rail
-  vias now have three columns and `make slice-via-check` compares the names.
-  slice-route-15, built with the committed grid in 2 h 4 min, gives SIGNOFF
-  PASS, recorded in runs/signoff.csv, and its flat timing, scan shift,
-  four-state and targets scripts pass (runs/slice-route-15.rst).
+  (C10), and the detailed route takes about 40 minutes. A generated via whose
+  name the partition also uses once failed lvs (slice-route-14), since the
+  flow's GDS merge joins cells of the same name; the rail vias now have three
+  columns and `make slice-via-check` compares the names, which guards against
+  that case only.
 - The top's timing repair stage after routing (`eco_timing.tcl`) changes a
   few nets and routes them again, and what extraction then shows varies: in
   slice-route-8 four pins over the slew limit, in slice-route-14 one scan
@@ -181,22 +175,30 @@ Missed targets and known weaknesses:
 
 ## Release
 
-No release has been made, and `make signoff` has not yet run end to end in
-one go. Every stage that it runs has run on its own with the committed
-scripts of its time: the partition and its views (part-route-5, and
-part-route-6 from an empty build on a new machine), the partition's ECO
-(part-eco-4, part-eco-5), the top to GDS (slice-route-5 and slice-leaves-1;
-slice-route-8 and slice-route-14 on the new machine) and the top's ECO
-(slice-eco-2), each with its whole sign-off run, and the views of every level
-and revision (`make handoff`). The top's ECO stages also ran on slice-route-8,
-without a sign-off run.
+Release 1.0 is commit 76a51df. `make signoff`, run in a fresh clone with an
+empty build folder from 03:47 UTC on 2026-12-22, rebuilt the partition, the
+top, and both ECO levels to GDS and ended with exit status 0 after 4 h 55 min
+49 s. It started at 502a5d0; at 05:29, while the top was in detailed routing,
+the clone moved to 76a51df, which changes only records, the README and a
+comment, and the ECO levels' sign-off runs, which read runs/signoff.csv, ran
+after that. Its four whole runs, each `signoff run signoff/NAME.toml
+--release`:
 
-The top's detailed route no longer takes most of the run: slice-route-14 went
-from synthesis to GDS in 1 h 21 min, against 5 h 25 min for slice-route-8
-(runs/slice-route-14.rst). From an empty build/ the run should now need about
-66 minutes for the partition, about 1.5 to 2 hours for the top, the top's ECO
-and the sign-off runs of both revisions; this estimate has not been measured
-in one run.
+| Level | Result | Setup, SS | Hold, FF | Power (estimate) |
+|---|---|---|---|---|
+| beq_part | SIGNOFF PASS, 29 passed | +19.2 ps | +20.2 ps | 30.42 mW |
+| beq_part_eco | SIGNOFF PASS, 30 passed | +19.2 ps | +21.4 ps | 30.44 mW |
+| beq_slice | SIGNOFF PASS, 30 passed | +23.4 ps | +4.9 ps | 250.97 mW |
+| beq_slice_eco | SIGNOFF PASS, 31 passed | +14.5 ps | +4.9 ps | 251.17 mW |
+
+Its own checks passed: scan shift (8 partition chains; 9 top chains of 4,534
+bits, 4,550 in the ECO), four-state at both levels of both revisions, flat
+timing in both modes at SS and FF in both revisions, `targets-part` and
+`targets-slice`, `slice-via-check`, and the ECO budget (64 of 150 in the
+partition, 29 of 50 at the top); `make handoff` built 37 files. Its netlists
+are those of part-route-6, slice-route-15, part-eco-5 and slice-eco-3. The
+record is runs/release-1.0.rst. The run's build folder did not survive a
+change of machine, so its reports are not kept beyond the excerpts there.
 
 ## Using the repository
 

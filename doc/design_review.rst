@@ -214,7 +214,11 @@ tenth. Each row names the run that shows the fix, or says what is still open.
        signed-off top, the spread is 172 ps: the 118 free registers on
        leaves cut after routing arrive up to 595 ps, while the other free
        registers spread over 106 ps and the gated ones over 95 ps
-       (runs/slice-route-15.rst, Where the spread comes from)
+       (runs/slice-route-15.rst, Where the spread comes from). One-off
+       trials of the cut, not in the flow, reached about 112 ps by joining
+       far parts to nearby leaves, with a joined leaf then at 64 ps of clock
+       slew at TT; the uncut tree spreads over 107 ps (same record, Trials
+       of the cut)
    * - C2
      - Flat timing missed hold by 19.7 ps where the top's sign-off, timing
        each partition by its view, saw 9.3 ps. The view gave each

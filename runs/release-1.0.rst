@@ -1,7 +1,8 @@
 Release 1.0: one make signoff from a clean checkout
 ===================================================
 
-Release 1.0 is commit 76a51df. ``make signoff`` ran in a fresh clone with an
+Release 1.0 is commit 76a51df, and a second clean run at 2185359 (below)
+gave the same figures. ``make signoff`` ran in a fresh clone with an
 empty build folder, started at 03:47 UTC on 2026-12-22 from commit 502a5d0.
 At 05:29, while the top was in detailed routing, the clone was moved forward
 to 76a51df. That commit changes only run records, the README, the run table,
@@ -130,3 +131,63 @@ equal). The GDS files differ in their header's date only.
 The build folder of this run did not survive the machine's replacement, so
 its reports are not at hand; the figures above were read from its logs and
 reports before then.
+
+A second clean run (clean-signoff-2)
+------------------------------------
+
+``make signoff`` ran again in a fresh clone at 2185359 with an empty build
+folder on the replaced machine, from 13:59 UTC on 2026-12-22, on eight
+threads, with a run of ``.ci/run`` and one-off clock trials of four threads
+beside it for part of the time (runs/slice-route-15.rst, Trials of the cut).
+2185359 adds to 76a51df only run records and documents, the formal check of
+a mutant in the ECO revision (its make rule, its sby file and CI's list of
+checks) and a package that ``.ci/run`` installs; ``make signoff`` runs none
+of those, and no stage's input differs. It ended with exit status 0 after 4 h 9 min 27 s (14,967 s): the
+partition reached ``make part-signoff`` at about 58 minutes and the top its
+GDS at 2 h 24 min.
+
+Every figure that both runs give is the same: the four whole runs gave
+SIGNOFF PASS with ``--release`` and the same passed and not-applicable
+checks, setup +19.2, +19.2, +23.4 and +14.5 ps at SS, hold +20.2, +21.4,
++4.9 and +4.9 ps at FF, power 30.42, 30.44, 250.97 and 251.17 mW, synthesis
+cells 28,017 and 11,291 (11,312 in the ECO), and the ECO budget 64 and 29.
+Scan shift, four-state, flat timing in both modes and revisions, both targets
+scripts (0 of 14 and 0 of 37 lines failed), the via-name check and
+``make handoff`` (37 files) passed again. Its sign-off reports give figures
+that the first run's record above leaves out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - beq_part
+     - beq_part_eco
+     - beq_slice
+     - beq_slice_eco
+   * - Static IR drop, worst rail (estimate)
+     - 0.70%
+     - 0.70%
+     - 1.07%
+     - 1.08%
+   * - Worst clock pin slew
+     - 22.0 ps
+     - 26.6 ps
+     - 40.6 ps
+     - 40.6 ps
+   * - Wire length
+     - 141,457 um
+     - 144,622 um
+     - 192,722 um
+     - 193,262 um
+   * - Cell changes against the base database
+     -
+     - 64 added
+     -
+     - 29 added, 5 removed
+
+``make targets-slice`` reports the top's clock at SS: free registers 952,
+423.3 to 595.4 ps (spread 172.1 ps), gated registers 2,048, 434.4 to
+529.8 ps (95.4 ps); at FF 135.1 and 68.5 ps. The skew from a partition's
+boundary flops to the top's registers that talk to them is -9.8 to +111.2 ps
+at SS and -19.7 to +88.9 ps at FF over 1,224 pairs. The ``scan_en`` tree has
+501.9 ps of insertion to 3,503 pins, with a worst slew of 143.0 ps at SS.

@@ -395,6 +395,17 @@ typical-only Liberty, so it is an estimate.
      - as part-route-6 and slice-route-15
      - SIGNOFF PASS at beq_part, beq_part_eco, beq_slice and beq_slice_eco;
        own checks PASS; 4 h 56 min
+   * - clean-signoff-2
+     - ``make signoff`` from a clean checkout at 2185359 on the replaced
+       machine
+     - 0 (as release-1.0)
+     - 0
+     - 0 (as release-1.0)
+     - 0
+     - 0 router, deck PASS at every level
+     - as part-route-6 and slice-route-15
+     - the same figures as release-1.0 at every level; top IR drop 1.07%,
+       worst clock pin 40.6 ps; 4 h 9 min
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.

@@ -85,6 +85,59 @@ branch's driver with the same wire as the old one, or that balances the
 parts after the cut, is the next step for C1; it needs a new top route and
 was not tried.
 
+Trials of the cut
+~~~~~~~~~~~~~~~~~
+
+The same cause was read again on the top of the second clean ``make signoff``
+(runs/release-1.0.rst), whose final database gives the same late tail (594
+to 595 ps on ``clock_leaf_8`` and ``clock_leaf_9``). Each new buffer of a far
+part hangs on the branch net, whose driver is a BUFx12f beside the old leaf
+buffer: ``clock_leaf_8``'s buffer stands 95 um from it, its input arrives
+67 ps after the old buffer's, and with the slow edge at the end of that wire
+the BUFx24 itself takes 57 ps against 36.
+
+One-off sessions then cut the leaves of the database saved just before the
+cut, each with a changed copy of ``flow/beq_slice/clock_leaves.tcl`` that is
+not kept in the repository, and read the result extracted, before the final
+stages and their timing rounds. Arrivals are at SS over the top's 3,000
+``core_clk`` registers; clock slew is at TT, where the limit is 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Spread at SS (latest)
+     - Worst clock pin at TT
+   * - none (the routed database before the stage)
+     - 107.0 ps (530.3)
+     - 130.6 ps on ``clknet_leaf_20``, the leaf of 144 um
+   * - the committed stage: new buffers at the parts' centres on the branch
+       net
+     - 170.1 ps (593.5)
+     - 40.6 ps
+   * - new buffers beside the branch's driver, each driving the way to its
+       part
+     - 135.3 ps (558.7)
+     - 190.9 ps on a far part
+   * - a far part joins the nearest leaf of the free register tree within
+       30 um; parts without one get a buffer as now (18 joined)
+     - 111.9 ps (534.9)
+     - 63.1 ps: a joined leaf went from 25 to 31 pins
+   * - as above, joined leaf at most 60 um across, its driver included
+       (17 joined)
+     - 115.8 ps (538.7)
+     - 71.3 ps: one leaf took 16 more pins
+   * - as above, joined leaf at most 30 registers (12 joined)
+     - 111.9 ps (535.3)
+     - 64.4 ps on a joined leaf
+
+Joining far parts to leaves nearby takes the late tail away, and the spread
+comes back to what the tree builder left (about 107 to 112 ps), but the
+joined leaves then need their slew judged by measurement, as the cut judges
+the leaves it cuts, which none of the trials did. None of them reaches the
+partition's 59 ps, since the spread of the uncut tree is already 107 ps. None
+of these changes is in the flow.
+
 The whole sign-off run
 ----------------------
 

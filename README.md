@@ -11,13 +11,13 @@ identical hardened partitions, `beq_part`, each serving two users from four
 
 ![Routed partition beq_part](runs/images/beq_part_routed.png)
 
-The routed partition, 82.2 x 162.3 um: the four weight banks stand flush with
+The routed partition, 82.2 x 162.3 um (second clean run of `make signoff`): the four weight banks stand flush with
 the outer long edges, two on each side with their pins toward the centre, and
 every signal pin is on the south edge, which faces the spine.
 
 ![Routed slice beq_slice](runs/images/beq_slice_routed.png)
 
-The routed slice, 335.3 x 339.9 um (slice-leaves-1): two rows of four
+The routed slice, 335.3 x 339.9 um (second clean run of `make signoff`): two rows of four
 partitions with their pin edges on the spine, which runs east and west through
 the middle and holds all of the top's own logic. The orange lines are the M7
 straps that join each partition's M6 supply pins to the M8 and M9 mesh.
@@ -53,17 +53,17 @@ of the exact-product mask on slice-route-15 with the views of part-eco-5
 | Partition outline and utilization | about 1:2, 52% | 82.188 x 162.270 um (13,337 um2), 52.5% | part-route-5 (the same outline in every later run) |
 | Partition setup, SS, 5% OCV | no negative slack | +19.2 ps | release |
 | Partition hold, FF | no negative slack | +20.2 ps | release |
-| Partition static IR drop | 1.0% of the 3% | 0.70% (estimate) | part-route-6, sign-off; passes in release |
+| Partition static IR drop | 1.0% of the 3% | 0.70% (estimate) | part-route-6 and the second clean run, sign-off; passes in release |
 | Partition power, unmuted workload | reported | 30.42 mW (estimate) | release |
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
 | Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | release |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes against runs/signoff.csv (first recorded on slice-route-15) | release |
 | Top setup and hold, every mode and corner | no negative slack | setup +23.4 ps at SS, hold +4.9 ps at FF | release |
-| Top slew | 320 ps data, 60 ps clock at TT | both pass (release); worst clock pin 45.6 ps at TT in slice-leaves-1, was 81.4 | release, slice-leaves-1 |
+| Top slew | 320 ps data, 60 ps clock at TT | both pass (release); worst clock pin 40.6 ps, was 81.4 in slice-route-5 | release; figure from the second clean run |
 | Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (release); in slice-leaves-1 rtl settled 55 of 11,654 compare points by 20,000 random cycles | release, slice-leaves-1 |
 | Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | release |
-| Top static IR drop | 2.0% of the 3% | passes (release); 0.75% in slice-leaves-1 (estimate) | release, slice-leaves-1 |
+| Top static IR drop | 2.0% of the 3% | 1.07% (estimate), 1.08% in the ECO revision | release passes; figure from the second clean run |
 | Slice power, unmuted workload | reported | 250.97 mW, with each partition at the 30.42 mW of its own run (estimate) | release |
 | Flat timing across both levels | no negative slack | PASS in both modes at SS and FF: func setup +23.4 ps at SS, hold +4.9 ps at FF; shift setup +709.8 ps, hold +4.9 ps | `make flat-timing`, release |
 | Scan shift, routed netlists | every chain flushes | PASS: 8 chains in the partition, 9 chains of 4,534 bits at the top | `make scan-shift-part`, `scan-shift-slice`, release |
@@ -125,9 +125,13 @@ Missed targets and known weaknesses:
   stage after routing (`flow/beq_slice/clock_leaves.tcl`) cut: it hangs each
   new leaf buffer on the branch net above the old leaf, so a small part
   arrives late. Without those leaves the free registers spread over 106 ps and
-  the gated ones over 95 ps (runs/slice-route-15.rst). Feeding each new buffer
-  from the branch's driver, or balancing the parts after the cut, was not
-  tried. Hold and setup pass everywhere, with 696 hold cells at the top.
+  the gated ones over 95 ps (runs/slice-route-15.rst). One-off trials of the
+  cut on a routed database, none of them in the flow, gave 135 ps with the new
+  buffers beside the branch's driver (and 191 ps of clock slew), and about
+  112 ps when far parts join a nearby leaf of the free tree, which then left
+  a joined leaf at 64 ps of clock slew at TT against the limit of 60 (same
+  record, Trials of the cut). The uncut tree already spreads over 107 ps.
+  Hold and setup pass everywhere, with 696 hold cells at the top.
 - The partition's `test_mode` pin is an unbuffered load of 22.8 fF inside the
   partition, and `cfg_clk` uses the tree builder's own tree (spread 81 ps at
   FF).
@@ -199,6 +203,12 @@ partition, 29 of 50 at the top); `make handoff` built 37 files. Its netlists
 are those of part-route-6, slice-route-15, part-eco-5 and slice-eco-3. The
 record is runs/release-1.0.rst. The run's build folder did not survive a
 change of machine, so its reports are not kept beyond the excerpts there.
+
+A second `make signoff` from a clean clone at 2185359, whose changes touch no
+stage's input, ran on the replaced machine in 4 h 9 min (exit status 0) and
+gave the same figures at every level, with every own check passing again.
+The IR drop and clock slew figures in the table and both layout pictures come
+from it.
 
 ## Using the repository
 

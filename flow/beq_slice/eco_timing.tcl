@@ -1,7 +1,7 @@
-# Slew, capacitance and hold repair on the routed top, against its extracted parasitics
-# The flow repairs against estimated wires, so extraction can show a few nets over the slew limit and hold a few ps
-# short at FF. We repair against the final SPEF, route only the nets whose pins changed, and hand the database back
-# to the final stage as 5_route.odb.
+# Slew, capacitance, setup and hold repair on the routed top, against its extracted parasitics
+# The flow repairs against estimated wires, so extraction can show a few nets over the slew limit, setup a few ps
+# short at SS and hold a few ps short at FF. We repair against the final SPEF, route only the nets whose pins or
+# cells changed, and hand the database back to the final stage as 5_route.odb.
 set results $::env(SLICE_RESULTS)
 set reports $::env(SLICE_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -33,7 +33,8 @@ proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+      [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -90,7 +91,19 @@ set_dont_use [get_lib_cells */*]
 unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_75t_L */BUFx6f_ASAP7_75t_L}]
 repair_design -slew_margin 15 -cap_margin 15
 
+# Setup
+# The flow repairs setup 10 ps above zero on estimated wires, and extraction can still take more than that: the
+# first clean run of release 1.1 left u_decoder/fraction[2] to u_replay/threshold[3] at -2.8 ps at SS here (-3.2 at
+# sign-off), behind an INVx1 that drives eight loads with 109 ps of slew. The repair sizes and buffers with the cells
+# that the flow may use (the Makefile's list, and no delay cells), and leaves clock nets, registers and gates as they
+# are. It aims 5 ps above zero, since the nets that it changes are routed again, as the hold repair aims 5 ps.
+unset_dont_use [get_lib_cells */*]
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */HB*_ASAP7_75t_L}]
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
 # Hold, with the buffers and the delay cells that the tree step freed
+set_dont_use [get_lib_cells */*]
+unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx3_ASAP7_75t_L */BUFx4f_ASAP7_75t_L */BUFx6f_ASAP7_75t_L}]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
 
@@ -117,7 +130,7 @@ foreach inst $moved {
 }
 check_placement
 
-# Nets whose pins changed lose their wires, and new nets have none
+# Nets whose pins or cells changed lose their wires, and new nets have none
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -990,9 +990,11 @@ is about 45 to 85 ps at FF, whose derates take about 6.5 ps.
        are about as many as branches visited, 140
      - 140
 
-That is about 310 cells, against 696 in release 1.0, where the free and the
-gated registers hung from separate roots and about 230 chain links crossed
-from one clock gate's group to another. The trial tree of slice-cts-23 needed
+That is about 310 cells, against 513 left on release 1.0's routed top (on
+118 link input, 95 functional and 281 scan link paths, by the count of
+``make targets-slice``; its flow inserted 696), where the free and the gated
+registers hung from separate roots and about 230 chain links crossed from one
+clock gate's group to another. The trial tree of slice-cts-23 needed
 323 cells, on 118 link input, 38 functional and 164 scan link paths.
 
 Timing budget

@@ -428,6 +428,28 @@ typical-only Liberty, so it is an estimate.
      - 95.6% of the die as placed cells and partitions
      - spread at SS 108.6 ps (172.1), skew within 15.1/5.0 ps of the
        partitions' range, 327 hold cells (696)
+   * - release-1.1-run-1
+     - ``make signoff`` from a clean clone of b1ba4a1; stopped once the
+       top's sign-off slack check failed
+     - -3.2 at the top's sign-off (partition +19.2)
+     - -0.003
+     - 0 (+5.3 at FF)
+     - 0
+     - 0 after the repair stages
+     - as slice-route-16
+     - partition and ECO partition SIGNOFF PASS with ``--release``; top to
+       GDS in 2 h 21 min; see release-1.1.rst
+   * - slice-route-17
+     - release-1.1-run-1's detailed route, repair stages after routing run
+       again with setup repair, sign-off run with ``--release``
+     - 0 (+14.0)
+     - 0
+     - 0 (+5.3 at FF)
+     - 0
+     - 0
+     - as slice-route-16
+     - flat timing, four-state and scan shift pass; sign-off checks that ended
+       passed, drc, goals and record did not end (machine shut down)
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -463,3 +485,7 @@ parentheses. The records below explain the runs that decided something.
   of both revisions at both levels.
 - slice-route-16.rst: the top's register branch built before the tree
   builder, its trials at the tree step, the routed top and its checks.
+- release-1.1.rst: the first clean ``make signoff`` of release 1.1, its miss
+  of the top's setup and the repair stage that now repairs setup, that run's
+  top with the new stage (slice-route-17) and its checks, and where the
+  routed clock spread comes from.

@@ -68,9 +68,10 @@ of the exact-product mask on slice-route-15 with the views of part-eco-5
 | Flat timing across both levels | no negative slack | PASS in both modes at SS and FF: func setup +23.4 ps at SS, hold +4.9 ps at FF; shift setup +709.8 ps, hold +4.9 ps | `make flat-timing`, release |
 | Scan shift, routed netlists | every chain flushes | PASS: 8 chains in the partition, 9 chains of 4,534 bits at the top | `make scan-shift-part`, `scan-shift-slice`, release |
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels, in both revisions | `make fourstate-netlist`, release |
-| Top registers' clock spread, SS, derated | about 85 ps, late arrivals within about 22 ps (specification, Skew at the top's registers) | missed: 108.6 ps (391.7 to 500.3 ps), late arrivals within 47.2 ps; 86.6 to 88.2 ps at the tree step; 172.1 ps in release 1.0 (slice-route-15) | slice-route-16 (not a release), `make targets-slice` |
-| Skew from a partition's boundary flops to the top's registers, SS / FF | within about 25 ps beyond the partition's own range | 15.1 / 5.0 ps beyond it; up to +111.2 ps to the middle in release 1.0 | slice-route-16 (not a release), `make targets-slice` |
-| Top hold cells | derived by kind in the specification (about 310) | 327: 118 link input, 38 functional, 168 scan link paths (696 in release 1.0) | slice-route-16 (not a release) |
+| Top registers' clock spread, SS, derated | about 85 ps, late arrivals within about 22 ps (specification, Skew at the top's registers) | missed: 116.8 ps (385.9 to 502.7 ps), late arrivals within 56.4 ps (free registers 86.6 ps and 26.1 ps); best routed figure 108.6 ps in slice-route-16; 86.6 to 88.2 ps at the tree step; 172.1 ps in release 1.0 (slice-route-15) | slice-route-17 (not a release), `make targets-slice`; slice-route-16 |
+| Skew from a partition's boundary flops to the top's registers, SS / FF | within about 25 ps beyond the partition's own range | 12.2 / 4.8 ps beyond it (15.1 / 5.0 in slice-route-16); 93.8 / 73.6 ps beyond it in release 1.0 | slice-route-17 (not a release), `make targets-slice` |
+| Top clock pin slew, TT | under 60 ps routed | 36.2 ps (40.6 ps in release 1.0) | slice-route-17 (not a release), `make targets-slice` |
+| Top hold cells | derived by kind in the specification (about 310 on 118, 50 and 140 paths) | 325 cells on 119 link input, 37 functional and 166 scan link paths (the targets script's count; release 1.0's top reads 513 cells on 118, 95 and 281 paths by the same count); the flow inserted 406 (696 in release 1.0) | slice-route-17 (not a release), `make targets-slice` |
 | Top detailed route | no violation | 0 after the repair stage; 38 minutes on eight threads, 2 h 4 min from synthesis to GDS | slice-route-15 |
 | Views for the chip, both levels and revisions | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | 37 files built | `make handoff`, release |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved), in both revisions | `make mutant-proof`, `mutant-proof-eco`, in CI |
@@ -122,20 +123,25 @@ Missed targets and known weaknesses:
   top's register branch is now built by the flow before the tree builder
   runs (doc/specification.rst, Clock tree; runs/slice-route-16.rst): at the
   tree step its registers spread over 86.6 to 88.2 ps against the
-  specification's estimate of about 85 ps. Routed (slice-route-16, not yet a
-  release), they spread over 108.6 ps with late arrivals within 47.2 ps,
-  since the ring slots' gate nets route longer than estimated; the free
-  registers alone keep to 84.0 ps and 21.3 ps. Their skew lies within 15.1 ps
-  (SS) and 5.0 ps (FF) of a partition's own range, against about 25 ps. A
-  second balance on the global route (same record) did not close the gap and
-  is not in the flow.
+  specification's estimate of about 85 ps. Routed, they spread over 108.6 ps
+  in slice-route-16 and 116.8 ps in slice-route-17 (the top of the first
+  clean run of release 1.1, runs/release-1.1.rst), with late arrivals within
+  47.2 and 56.4 ps; the free registers alone keep to 84.0 and 86.6 ps. Every
+  leaf arrives later routed than estimated, and the more so the longer its
+  clock path: the ring slots' gates, which hold 228 of the 315 leaves, come
+  about 25 ps later than the egress slots' (same record, Where the routed
+  spread comes from). Their skew lies within 12.2 ps (SS) and 4.8 ps (FF) of
+  a partition's own range, against about 25 ps. Two builds miss the spread;
+  a balance against a wire model fitted to the routed top is not yet built.
 - The partition's `test_mode` pin is an unbuffered load of 22.8 fF inside the
   partition, and `cfg_clk` uses the tree builder's own tree (spread 81 ps at
   FF).
 - The top's chains are now ordered after the balance, leaf by leaf (L3). In
-  slice-route-16 the top needed 327 hold cells, on 118 link input, 38
-  functional and 168 scan link paths, against the specification's derived
-  118, 50 and 140 and release 1.0's 696.
+  slice-route-17 the top keeps 325 hold cells, on 119 link input, 37
+  functional and 166 scan link paths, against the specification's derived
+  118, 50 and 140 (slice-route-16: 327 on 118, 38 and 168). Release 1.0's top
+  kept 513 on 118, 95 and 281 paths by the same count, of 696 that its flow
+  inserted.
 - The ECO planner's check is exhaustive only for cones of up to about four
   million source combinations, and random above that. Its proof is the
   sign-off's equivalence check.
@@ -167,9 +173,13 @@ Missed targets and known weaknesses:
   few nets and routes them again, and what extraction then shows varies: in
   slice-route-8 four pins over the slew limit, in slice-route-14 one scan
   link 15.3 ps short of hold at FF. It now runs twice, with a second slew
-  pass on estimated wires for the nets that its buffers create, and no setup
-  repair, so a buffer on a near-critical path can still cost setup (a copy of
-  slice-route-14 lost 11 ps that way).
+  pass on estimated wires for the nets that its buffers create. It repaired
+  no setup until the first clean run of release 1.1 missed setup by 3.2 ps at
+  SS on a path that it had read at -2.8 ps (runs/release-1.1.rst); it now
+  repairs setup 5 ps above zero on the extracted parasitics before the hold
+  repair, and on that run's top (slice-route-17) it resized one inverter and
+  setup passes by 14.0 ps. A round's second reading is still the only check
+  that its rerouted nets did not cost setup again.
 - The partition's ECO route takes the clock tree's double-spacing rule off its
   68 clock nets while it routes, and puts it back after, since the router
   could not clear the base route with it; the sign-off reads those nets at the

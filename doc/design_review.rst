@@ -372,10 +372,9 @@ more cases. Each row names the run that covers it.
        FF), flat timing hold at FF
      - fixed in slice-route-16 (runs/slice-route-16.rst): a spine register
        lies at most 15.1 ps beyond its partition's range at SS and 5.0 ps at
-       FF; flat timing hold +7.1 ps at FF. In slice-route-17, the top of
-       release 1.1's first clean run (runs/release-1.1.rst), 12.2 ps and
-       4.8 ps, flat timing hold +5.3 ps at FF. Release 1.1's own clean run
-       is still to come
+       FF; flat timing hold +7.1 ps at FF. In release 1.1's clean run
+       (release-1.1-run-2, runs/release-1.1.rst) 12.3 ps and 4.6 ps, flat
+       timing hold +5.3 ps at FF
    * - L2
      - The derates over about 500 ps of insertion take about 63 ps of the
        85 ps spread, which leaves about 22 ps for real skew. Pads in front of
@@ -390,8 +389,10 @@ more cases. Each row names the run that covers it.
        registers) after the tree, after global route and on the routed top
      - open: the tree step meets it (86.6 to 88.2 ps, late arrivals within
        about 20 ps), but routed, slice-route-16 spreads over 108.6 ps with late
-       arrivals within 47.2 ps, and slice-route-17 over 116.8 ps within
-       56.4 ps. Every leaf comes later routed than estimated, the more so the
+       arrivals within 47.2 ps, and release 1.1's clean run over 116.9 ps
+       within 56.4 ps; slice-route-18, balanced on a wire model fitted to
+       the routed tops, over 108.4 ps within 40.5 ps, with the skew against
+       the partitions 32.9 ps beyond their range, so it was not kept. Every leaf comes later routed than estimated, the more so the
        longer its clock path, and the ring slots' 228 leaves about 25 ps later
        than the egress slots' (runs/release-1.1.rst, Where the routed spread
        comes from); a second balance on the global route and a larger wire
@@ -414,9 +415,9 @@ more cases. Each row names the run that covers it.
        timing in shift mode
      - fixed in slice-route-16: 327 cells on 118 link input, 38 functional
        and 168 scan link paths, against 118, 50 and 140 derived; scan shift
-       and flat timing in shift mode pass. slice-route-17: 325 cells on 119,
-       37 and 166 paths, scan shift through all 9 chains and flat timing in
-       shift mode pass
+       and flat timing in shift mode pass. Release 1.1's clean run: 325 cells
+       on 119, 37 and 166 paths, scan shift through all 9 chains and flat
+       timing in shift mode pass
    * - L4
      - A gate that drives a full leaf directly sees 24 clock pins (11.8 fF)
        and about 65 um of wire (9 to 12 fF), 44 to 50 ps of transition at TT
@@ -428,7 +429,7 @@ more cases. Each row names the run that covers it.
        at TT after global route
      - fixed in slice-route-16: the worst register clock pin reads 35.5 ps
        at TT routed, and the sign-off run's clocks check passes; 36.2 ps in
-       slice-route-17, whose sign-off clocks check passes too
+       release 1.1's clean run, whose sign-off clocks check passes too
 
 Noted, not faults
 -----------------

@@ -35,7 +35,9 @@ utilization before the clock tree and hold buffers.
      - +53.4 ps
 
 The worst path of part-place-2 runs inside one 8x8 multiply, from an operand
-register to its product register, in 17 stages (excerpts/beq_part_place_setup.txt).
+register to its product register, in 17 stages. The same kind of path leads the partition's placement report
+in release 1.1's clean run (excerpts/beq_part_place_setup.txt, which names
+that run).
 It launches from a gated register with an ideal clock, so the clock gate's
 delay after the tree comes out of this margin unless the tree balances it.
 The bank read to the operand clock gate has +134.6 ps and the paths into the

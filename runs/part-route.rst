@@ -117,8 +117,10 @@ the nearest leaf's BUFx24 to drive one 25 fF pin, and the worst IR-drop point
 The project's own checks on the routed partition also pass: the four-state
 check on its final netlist (``scripts/fourstate.sh part-netlist``), the scan
 shift through all 8 chains of 6_final.odb (478 bits each, 43 s), and the
-targets (excerpts/beq_part_final_targets.txt: 51.6% utilization, banks and
-pins on their edges, 0.3% SLVT, latency 33 and 16 cycles per vector).
+targets (51.6% utilization, banks and pins on their edges, 0.3% SLVT,
+latency 33 and 16 cycles per vector; the excerpt
+excerpts/beq_part_final_targets.txt now holds release 1.1's clean run, with
+52.5% utilization on the later outline).
 
 part-route-4
 ------------
@@ -266,7 +268,8 @@ first failed on one line: 98 cells that drive nothing, every one a dummy load
 branch. The idle-cell rule had been added with the removal of the scan_out
 ties and was not run on a routed partition after that. The rule now counts a
 ``clkload`` cell on a clock net apart, and the broken copy with an idle tie
-still fails it. With that, targets-part passes (excerpts/beq_part_final_targets.txt).
+still fails it. With that, targets-part passes (as it does in release 1.1's clean run,
+excerpts/beq_part_final_targets.txt).
 
 Static drop in the flow's report and at sign-off
 ------------------------------------------------

@@ -180,12 +180,210 @@ ingress region, and they hold most of the leaves, so the other leaves end up
 early. Had the balance added slice-route-16's line to each leaf's estimate,
 the first run's routed leaves would have lain within 36.2 ps rather than
 55.3 ps (the same reading), which would bring the spread from 116.8 ps to
-about 98 ps if nothing else moved, still above the 85 ps target. Such a balance is not built: two
-builds of the new tree miss the spread target, and a third, with a wire model
-that matches the routed top, is the next step.
+about 98 ps if nothing else moved, still above the 85 ps target. That balance is the third build below.
 
-Release 1.1's clean run
------------------------
+Third build: leaves balanced on a routed wire model (slice-route-18)
+--------------------------------------------------------------------
 
-A second clean ``make signoff`` with the fixed repair stage has not run yet:
-at about 4 hours it could not end within this session's time.
+slice-route-18 took the placed top of release-1.1-run-2 (3_place.odb,
+the same placement) and ran the tree step, global route, detailed route and
+the repair stages after it on eight threads, with one change to the leaf
+balance (``flow/beq_slice/clock_balance.tcl``) that is not kept: each leaf's
+estimated mean arrival was taken plus 0.18 ps for each um of its clock path,
+the mean of the two fits above, and the leaves were padded to the latest on
+that measure. The balance against the partitions kept the plain estimates.
+
+At the tree step the leaves' clock paths came to 298.2 to 462.0 um; the
+balance added 162 shared pads and 115 leaf pads (113 and 101 in release-1.1-run-2
+and two delay buffers at ``clock_top`` left the top +5.0 ps from its aim
+(-7.6 ps in release-1.1-run-2). The tree step's hold repair inserted 472 cells
+(387). Global route: no overflow, 217,814 um. Detailed route left 7
+violations, which the repair stage cleared; the repair stages' second round
+read setup +15.4 ps at SS and hold +7.0 ps.
+
+``make targets-slice`` on its routed top (its bench lines unread, since no
+sign-off ran on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.1-run-2, the same placement
+     - slice-route-18
+   * - top registers' spread at SS, derated
+     - 116.9 ps
+     - 108.4 ps (391.8 to 500.2)
+   * - late arrivals within, SS
+     - 56.4 ps
+     - 40.5 ps
+   * - free registers: spread, late arrivals within
+     - 86.4 ps, 26.0 ps
+     - 91.1 ps, 30.7 ps
+   * - skew beyond the partition's range, SS / FF
+     - 12.3 / 4.6 ps
+     - 32.9 / 14.4 ps
+   * - worst register clock pin, TT
+     - 36.2 ps
+     - 36.3 ps
+   * - hold cells (link input, functional, scan link paths)
+     - 325 (119, 37, 166)
+     - 333 (118, 38, 169)
+
+The model took 16 ps off the late arrivals and 8 ps off the spread, and
+missed both targets. The gated leaves moved towards the free ones, but the
+free leaves spread further, since the model gave their group buffers' short
+paths too little, and the top as a whole landed later against the partitions
+(+5.0 ps at the tree step, where release-1.1-run-2's tree stood at -7.6 ps: the
+two delay buffers at ``clock_top`` are a step of about 12 ps), which took the
+skew beyond the partitions' range at SS from 12.3 to 32.9 ps, over its
+25 ps target. A straight line in path length leaves about a third of the
+leaves' routed spread unexplained (r = 0.87 to 0.92), and the derates alone
+take about 63 ps of the 85 ps (doc/design_review.rst, L2).
+
+Three builds of the new tree, each on a founded change, miss the spread
+target: slice-route-16 (108.6 ps), release 1.1's clean runs (116.8 and 116.9 ps) and
+slice-route-18 (108.4 ps). The target stays listed with the best figure,
+108.4 ps, and the cause above; the release keeps release-1.1-run-2's tree, whose
+skew against the partitions meets its target at SS and FF.
+
+Release 1.1's clean run (release-1.1-run-2)
+-------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 796c983 (the repair stage
+after routing with its setup repair) with an empty build folder, from
+06:56:33 UTC on 2026-12-23, on a new machine, with the clean-clone CI run
+(18 min) beside it for its first 18 minutes and slice-route-18 beside it from
+07:54. Every stage below passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended at (UTC)
+   * - partition to GDS; its views
+     - 07:43; 07:46
+   * - top placement, tree step, global route
+     - 07:51, 07:53, 07:56
+   * - top detailed route (8 violations, cleared by the repair stage)
+     - 08:46 (50 minutes)
+   * - top's repair stages after routing and its GDS
+     - 09:26 (2 h 30 min from the start)
+   * - whole sign-off runs: partition, ECO partition, top, ECO top
+     - 08:14, 09:14, 10:19, 10:50
+   * - ECO top's GDS
+     - 09:57
+
+``make signoff`` ended with exit status 0 at 11:54:33, after 4 h 58 min
+(297 min 59 s), and ``make handoff`` built 37 files. The partition's netlists
+are release 1.0's again, base and ECO.
+
+The four whole runs, each ``signoff run signoff/NAME.toml --release``, with
+the record check passing against runs/signoff.csv as committed (the top's
+figures are within 2% of slice-route-16's rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Setup, SS
+     - Hold, FF
+     - Power (estimate)
+   * - beq_part
+     - SIGNOFF PASS, 29 passed
+     - +19.2 ps
+     - +20.2 ps
+     - 30.42 mW
+   * - beq_part_eco
+     - SIGNOFF PASS, 30 passed
+     - +19.2 ps
+     - +21.4 ps
+     - 30.44 mW
+   * - beq_slice
+     - SIGNOFF PASS, 30 passed
+     - +14.1 ps
+     - +5.3 ps
+     - 249.91 mW
+   * - beq_slice_eco
+     - SIGNOFF PASS, 31 passed
+     - +14.1 ps
+     - +5.2 ps
+     - 250.10 mW
+
+The top's verdict lines are in excerpts/beq_slice_signoff.txt and the worst
+path of each mode and corner at both levels in excerpts/worst_paths.txt.
+The top's repair stage after routing read setup +14.1 ps and hold +5.3 ps in
+its second round, the figures of slice-route-17: this run's top repeats
+slice-route-17 to within 0.2 ps on every clock figure below.
+
+Its own checks, all passing:
+
+- scan shift: partition 8 chains of 478 bits (480 in the ECO), top 9 chains
+  of 4,544 bits in both revisions;
+- four-state on the RTL and on the routed netlists of both levels of both
+  revisions;
+- flat timing, both revisions, both modes, SS and FF: func setup +14.1 ps at
+  SS, hold +5.3 ps at FF (ECO +5.2 ps); shift setup +706.8 ps, hold +5.3 ps
+  (excerpts/beq_slice_flat_timing.txt);
+- ``make targets-part``: 0 of 14 lines failed; ``make targets-slice``: 0 of
+  56 lines failed, 2 design targets missed (the spread and the late
+  arrivals, excerpts/beq_slice_final_targets.txt);
+- the via-name check (1 name shared by the top and the partition, alike);
+- the slice's views: ``slice-view-check`` within 2.0 ps of flat timing at
+  SS, TT and FF in both revisions, and ``slice-view-check-bad`` failing on the
+  view written from the partitions as macros (516 differences beyond 2 ps);
+- the slice's LEF: ``slice-lef-check`` routed 227 nets from the wrapper's
+  ports to the slice's pins with no violation, every supply pin reachable,
+  in both revisions;
+- the ECO budget: 64 of 150 in the partition, 29 of 50 at the top.
+
+The sign-off's shift-mode timing clocks the gated registers behind their
+gates, which release 1.0's records had listed as unread until its second
+clean run: this run's
+``build/signoff/beq_part_full/timing/shift/FF/hold.rpt`` passes through
+``user[0].datapath/column[2].weight_part[1].beam_part[0].multiply/operand_gate/gate/GCLK (ICGx1_ASAP7_75t_L)``,
+and ``build/signoff/beq_slice_full/timing/shift/FF/hold.rpt`` through
+``u_egress/g_slot[8].u_icg/gate/GCLK (ICGx4_ASAP7_75t_L)`` and
+``u_egress/g_slot[7].u_icg/gate/GCLK (ICGx4_ASAP7_75t_L)``.
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are from its release run and slice-route-15 (the same
+top); release 1.1's from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``make signoff`` wall time
+     - 4 h 56 min
+     - 4 h 58 min
+   * - top registers' spread at SS, derated (target about 85 ps)
+     - 172.1 ps
+     - 116.9 ps
+   * - late arrivals within, SS (target about 22 ps)
+     - 108.6 ps
+     - 56.4 ps
+   * - skew beyond a partition's range, SS / FF (target about 25 ps)
+     - 93.8 / 73.6 ps
+     - 12.3 / 4.6 ps
+   * - worst register clock pin, TT routed (target under 60 ps)
+     - 40.6 ps
+     - 36.2 ps
+   * - hold cells on the routed top, by the targets script's count (link
+       input, functional, scan link paths)
+     - 513 (118, 95, 281); the flow inserted 696
+     - 325 (119, 37, 166); the flow inserted 387 at the tree step and 18 at
+       global route
+   * - top cells, synthesis / placed
+     - 11,291 / 13,420
+     - 11,291 / 13,040
+   * - top setup at SS / hold at FF, sign-off
+     - +23.4 / +4.9 ps
+     - +14.1 / +5.3 ps
+   * - slice power, unmuted workload (estimate)
+     - 250.97 mW
+     - 249.91 mW

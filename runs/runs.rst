@@ -450,6 +450,28 @@ typical-only Liberty, so it is an estimate.
      - as slice-route-16
      - flat timing, four-state and scan shift pass; sign-off checks that ended
        passed, drc, goals and record did not end (machine shut down)
+   * - release-1.1-run-2
+     - ``make signoff`` from a clean clone at 796c983: both levels, both
+       revisions, GDS, whole sign-off with ``--release``, views
+     - 0 (+14.1 top, +19.2 partition, +14.1 ECO top)
+     - 0
+     - 0 (+5.3 at FF top, +20.2 partition, +5.2 ECO top)
+     - 0
+     - 0 router (8 before the repair stage), deck PASS at every level
+     - 95.6% of the die as placed cells and partitions
+     - SIGNOFF PASS at beq_part, beq_part_eco, beq_slice and beq_slice_eco;
+       own checks PASS; spread 116.9 ps; 4 h 58 min; see release-1.1.rst
+   * - slice-route-18
+     - release-1.1-run-2's placement, tree step to final with the leaves
+       balanced on a routed wire model (not kept)
+     - 0 (+15.4)
+     - 0
+     - 0 (+7.0)
+     - 0
+     - 0 after the repair stage
+     - as release-1.1-run-2
+     - spread 108.4 ps, late arrivals 40.5 ps, skew beyond the partitions'
+       range 32.9 / 14.4 ps; not signed off; see release-1.1.rst
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -487,5 +509,6 @@ parentheses. The records below explain the runs that decided something.
   builder, its trials at the tree step, the routed top and its checks.
 - release-1.1.rst: the first clean ``make signoff`` of release 1.1, its miss
   of the top's setup and the repair stage that now repairs setup, that run's
-  top with the new stage (slice-route-17) and its checks, and where the
-  routed clock spread comes from.
+  top with the new stage (slice-route-17) and its checks, where the routed
+  clock spread comes from, the third build of the tree (slice-route-18), and
+  release 1.1's clean run (release-1.1-run-2) against release 1.0.

@@ -13,8 +13,9 @@ The die is then 4 x 82.188 + 3 x 2.16 = 335.232 um wide and
 The top's 11,199 placed cells take about 45% of the spine rows. The worst
 setup path (+113.3 ps) is the beam-threshold product, from the beam fraction
 register in the decoder to the threshold register in the replay, 16 cells
-including a 110 um wire from the decoder to the replay
-(excerpts/beq_slice_place_setup.txt). The spine broadcast into the partitions
+including a 110 um wire from the decoder to the replay (the excerpt
+excerpts/beq_slice_place_setup.txt is release 1.1's clean run, whose
+placement report leads with the same decoder-to-replay path). The spine broadcast into the partitions
 has +505 ps and the partition results +580 ps. Hold with ideal clocks is
 +13.4 ps. This run used the partition's abstract from its placement, before
 the partition's clock tree, and the RTL before the packet crossing was

@@ -135,10 +135,10 @@ Results
    * - Four-state (``make fourstate-netlist``)
      - PASS on the routed netlists of both levels
 
-The worst path of each mode and corner at both levels is in
-runs/excerpts/worst_paths.txt, flat timing in
-runs/excerpts/beq_slice_flat_timing.txt, and the targets that the sign-off
-command does not measure in runs/excerpts/beq_slice_final_targets.txt.
+This run's worst paths, flat timing and targets were kept as excerpts until
+release 1.1; runs/excerpts/ now holds those of release 1.1's clean run
+(worst_paths.txt, beq_slice_flat_timing.txt, beq_slice_final_targets.txt),
+each naming its run and commit.
 
 Whole sign-off run
 ------------------

@@ -11,33 +11,34 @@ identical hardened partitions, `beq_part`, each serving two users from four
 
 ![Routed partition beq_part](runs/images/beq_part_routed.png)
 
-The routed partition, 82.2 x 162.3 um (second clean run of `make signoff`): the four weight banks stand flush with
+The routed partition, 82.2 x 162.3 um (release 1.1's clean run of `make signoff`, the same partition as release 1.0): the four weight banks stand flush with
 the outer long edges, two on each side with their pins toward the centre, and
 every signal pin is on the south edge, which faces the spine.
 
 ![Routed slice beq_slice](runs/images/beq_slice_routed.png)
 
-The routed slice, 335.3 x 339.9 um (second clean run of `make signoff`): two rows of four
+The routed slice, 335.3 x 339.9 um (release 1.1's clean run of `make signoff`, release-1.1-run-2): two rows of four
 partitions with their pin edges on the spine, which runs east and west through
 the middle and holds all of the top's own logic. The orange lines are the M7
 straps that join each partition's M6 supply pins to the M8 and M9 mesh.
 
 ## Targets and results
 
-Figures come from the release run of release 1.0 at commit 76a51df
-(runs/release-1.0.rst), named "release" in the last column, where that run
-measured them. Its partition, top, ECO partition and ECO top are the same
-netlists as part-route-6, slice-route-15, part-eco-5 and slice-eco-3, so the
-figures that the release run's logs did not give are those runs' (with the
-scripts of commit 6461b6a and later), and a few older ones name
-part-route-5 or slice-leaves-1, made with the scripts of commit 9ded366
+Figures come from the release run of release 1.1 (release-1.1-run-2, a clean
+`make signoff` at commit 796c983, runs/release-1.1.rst), named "release" in
+the last column, where that run measured them. Its partition and ECO
+partition are the same netlists as release 1.0's (part-route-6 and
+part-eco-5), so partition figures that the run's logs did not give are those
+runs' (with the scripts of commit 6461b6a and later), and a few older ones
+name part-route-5 or slice-leaves-1, made with the scripts of commit 9ded366
 (runs/runs.rst lists every run, and the records beside it explain them).
 Timing, power and IR drop that involve the weight banks rest on their
-typical-only Liberty, so they are estimates. The base top is slice-route-15:
-the top built on part-route-6's views with the committed supply grid
-(runs/slice-route-15.rst). The ECO revision's top is slice-eco-3, the patch
-of the exact-product mask on slice-route-15 with the views of part-eco-5
-(runs/slice-eco.rst).
+typical-only Liberty, so they are estimates. The base top is the release
+run's own: the top's register tree built before the tree builder, the chains
+ordered after it, and the repair stage after routing (runs/release-1.1.rst;
+the same top as slice-route-17 to within 0.2 ps). The ECO revision's top is
+the patch of the exact-product mask on it with the ECO partition's views.
+Release 1.0's figures are in runs/release-1.0.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,29 +59,29 @@ of the exact-product mask on slice-route-15 with the views of part-eco-5
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
 | Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | release |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes against runs/signoff.csv (first recorded on slice-route-15) | release |
-| Top setup and hold, every mode and corner | no negative slack | setup +23.4 ps at SS, hold +4.9 ps at FF | release |
-| Top slew | 320 ps data, 60 ps clock at TT | both pass (release); worst clock pin 40.6 ps, was 81.4 in slice-route-5 | release; figure from the second clean run |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes against runs/signoff.csv (rows from slice-route-16) | release |
+| Top setup and hold, every mode and corner | no negative slack | setup +14.1 ps at SS, hold +5.3 ps at FF (release 1.0: +23.4, +4.9) | release |
+| Top slew | 320 ps data, 60 ps clock at TT | both pass; worst clock pin 36.2 ps (40.6 in release 1.0, 81.4 in slice-route-5) | release |
 | Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (release); in slice-leaves-1 rtl settled 55 of 11,654 compare points by 20,000 random cycles | release, slice-leaves-1 |
 | Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | release |
-| Top static IR drop | 2.0% of the 3% | 1.07% (estimate), 1.08% in the ECO revision | release passes; figure from the second clean run |
-| Slice power, unmuted workload | reported | 250.97 mW, with each partition at the 30.42 mW of its own run (estimate) | release |
-| Flat timing across both levels | no negative slack | PASS in both modes at SS and FF: func setup +23.4 ps at SS, hold +4.9 ps at FF; shift setup +709.8 ps, hold +4.9 ps | `make flat-timing`, release |
-| Scan shift, routed netlists | every chain flushes | PASS: 8 chains in the partition, 9 chains of 4,534 bits at the top | `make scan-shift-part`, `scan-shift-slice`, release |
+| Top static IR drop | 2.0% of the 3% | 0.86% (estimate) in both revisions (1.07% in release 1.0) | release |
+| Slice power, unmuted workload | reported | 249.91 mW, with each partition at the 30.42 mW of its own run (estimate; 250.97 mW in release 1.0) | release |
+| Flat timing across both levels | no negative slack | PASS in both modes at SS and FF: func setup +14.1 ps at SS, hold +5.3 ps at FF; shift setup +706.8 ps, hold +5.3 ps | `make flat-timing`, release |
+| Scan shift, routed netlists | every chain flushes | PASS: 8 chains in the partition, 9 chains of 4,544 bits at the top | `make scan-shift-part`, `scan-shift-slice`, release |
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels, in both revisions | `make fourstate-netlist`, release |
-| Top registers' clock spread, SS, derated | about 85 ps, late arrivals within about 22 ps (specification, Skew at the top's registers) | missed: 116.8 ps (385.9 to 502.7 ps), late arrivals within 56.4 ps (free registers 86.6 ps and 26.1 ps); best routed figure 108.6 ps in slice-route-16; 86.6 to 88.2 ps at the tree step; 172.1 ps in release 1.0 (slice-route-15) | slice-route-17 (not a release), `make targets-slice`; slice-route-16 |
-| Skew from a partition's boundary flops to the top's registers, SS / FF | within about 25 ps beyond the partition's own range | 12.2 / 4.8 ps beyond it (15.1 / 5.0 in slice-route-16); 93.8 / 73.6 ps beyond it in release 1.0 | slice-route-17 (not a release), `make targets-slice` |
-| Top clock pin slew, TT | under 60 ps routed | 36.2 ps (40.6 ps in release 1.0) | slice-route-17 (not a release), `make targets-slice` |
-| Top hold cells | derived by kind in the specification (about 310 on 118, 50 and 140 paths) | 325 cells on 119 link input, 37 functional and 166 scan link paths (the targets script's count; release 1.0's top reads 513 cells on 118, 95 and 281 paths by the same count); the flow inserted 406 (696 in release 1.0) | slice-route-17 (not a release), `make targets-slice` |
-| Top detailed route | no violation | 0 after the repair stage; 38 minutes on eight threads, 2 h 4 min from synthesis to GDS | slice-route-15 |
+| Top registers' clock spread, SS, derated | about 85 ps, late arrivals within about 22 ps (specification, Skew at the top's registers) | missed: 116.9 ps (386.0 to 502.9 ps), late arrivals within 56.4 ps (free registers 86.4 ps and 26.0 ps); best routed figure 108.4 ps in slice-route-18 (late arrivals 40.5 ps), 108.6 ps in slice-route-16; 172.1 ps in release 1.0 | `make targets-slice`, release; slice-route-16, slice-route-18 |
+| Skew from a partition's boundary flops to the top's registers, SS / FF | within about 25 ps beyond the partition's own range | 12.3 / 4.6 ps beyond it; 93.8 / 73.6 ps beyond it in release 1.0 | `make targets-slice`, release |
+| Top clock pin slew, TT | under 60 ps routed | 36.2 ps (40.6 ps in release 1.0) | `make targets-slice`, release |
+| Top hold cells | derived by kind in the specification (about 310 on 118, 50 and 140 paths) | 325 cells on 119 link input, 37 functional and 166 scan link paths (the targets script's count; release 1.0's top reads 513 cells on 118, 95 and 281 paths by the same count); the flow inserted 387 at the tree step and 18 at global route (696 in release 1.0) | `make targets-slice`, release |
+| Top detailed route | no violation | 8 left by the router, 0 after the repair stage; 50 minutes on eight threads, 1 h 40 min from synthesis to GDS | release |
 | Views for the chip, both levels and revisions | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | 37 files built | `make handoff`, release |
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved), in both revisions | `make mutant-proof`, `mutant-proof-eco`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
 | ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | `make eco-budget`, release |
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes; setup +19.2 ps at SS, hold +21.4 ps at FF, 30.44 mW (estimate) | release |
-| ECO top: cells added, moved or resized | at most 50 | 29 added (24 patch cells and 5 buffers), 5 removed, none moved or resized | `make eco-budget`, release |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record check passes; setup +14.5 ps at SS, hold +4.9 ps at FF, 251.17 mW (estimate) | release |
-| ECO revision, flat timing, scan shift, four-state | as the base | PASS: flat timing in both modes (func setup +14.5 ps at SS, hold +4.9 ps at FF), 8 partition chains and 9 top chains of 4,550 bits flushed, four-state at both levels | release |
+| ECO top: cells added, moved or resized | at most 50 | 29 added, 5 removed, none moved or resized | `make eco-budget`, release |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record check passes; setup +14.1 ps at SS, hold +5.2 ps at FF, 250.10 mW (estimate) | release |
+| ECO revision, flat timing, scan shift, four-state | as the base | PASS: flat timing in both modes (func setup +14.1 ps at SS, hold +5.2 ps at FF), 8 partition chains and 9 top chains of 4,544 bits flushed, four-state at both levels | release |
 
 ## Status
 
@@ -96,7 +97,9 @@ checkout with an empty build folder rebuilt all four levels and gave SIGNOFF
 PASS for `beq_part`, `beq_part_eco`, `beq_slice` and `beq_slice_eco`, each
 run with `--release`, with flat timing, scan shift, four-state, the targets
 scripts, the via-name check and the ECO budget passing, in 4 h 56 min (release
-1.0, runs/release-1.0.rst). signoff/pending holds no row.
+1.0, runs/release-1.0.rst), and again for release 1.1 in 4 h 58 min, with the
+slice's view and LEF checks passing too (runs/release-1.1.rst).
+signoff/pending holds no row.
 
 The partition's chains end in lockup latches of its own, it holds no idle
 cell apart from the tree builder's dummy loads on its clock nets, and its
@@ -123,21 +126,24 @@ Missed targets and known weaknesses:
   top's register branch is now built by the flow before the tree builder
   runs (doc/specification.rst, Clock tree; runs/slice-route-16.rst): at the
   tree step its registers spread over 86.6 to 88.2 ps against the
-  specification's estimate of about 85 ps. Routed, they spread over 108.6 ps
-  in slice-route-16 and 116.8 ps in slice-route-17 (the top of the first
-  clean run of release 1.1, runs/release-1.1.rst), with late arrivals within
-  47.2 and 56.4 ps; the free registers alone keep to 84.0 and 86.6 ps. Every
-  leaf arrives later routed than estimated, and the more so the longer its
-  clock path: the ring slots' gates, which hold 228 of the 315 leaves, come
-  about 25 ps later than the egress slots' (same record, Where the routed
-  spread comes from). Their skew lies within 12.2 ps (SS) and 4.8 ps (FF) of
-  a partition's own range, against about 25 ps. Two builds miss the spread;
-  a balance against a wire model fitted to the routed top is not yet built.
+  specification's estimate of about 85 ps. Routed, release 1.1's top
+  spreads over 116.9 ps with late arrivals within 56.4 ps; the free
+  registers alone keep to 86.4 and 26.0 ps. Every leaf arrives later routed
+  than estimated, and the more so the longer its clock path: the ring slots'
+  gates, which hold 228 of the 315 leaves, come about 25 ps later than the
+  egress slots' (runs/release-1.1.rst, Where the routed spread comes from).
+  Their skew lies within 12.3 ps (SS) and 4.6 ps (FF) of a partition's own
+  range, against about 25 ps. Three builds miss the spread target:
+  slice-route-16 (108.6 ps), release 1.1 (116.9 ps), and slice-route-18
+  (108.4 ps, late arrivals 40.5 ps), which balanced the leaves on a wire
+  model fitted to the routed tops but landed 32.9 ps beyond the partitions'
+  range at SS and was not kept (same record). The target stays missed; the
+  derates alone take about 63 ps of the 85.
 - The partition's `test_mode` pin is an unbuffered load of 22.8 fF inside the
   partition, and `cfg_clk` uses the tree builder's own tree (spread 81 ps at
   FF).
 - The top's chains are now ordered after the balance, leaf by leaf (L3). In
-  slice-route-17 the top keeps 325 hold cells, on 119 link input, 37
+  release 1.1 the top keeps 325 hold cells, on 119 link input, 37
   functional and 166 scan link paths, against the specification's derived
   118, 50 and 140 (slice-route-16: 327 on 118, 38 and 168). Release 1.0's top
   kept 513 on 118, 95 and 281 paths by the same count, of 696 that its flow
@@ -177,8 +183,8 @@ Missed targets and known weaknesses:
   no setup until the first clean run of release 1.1 missed setup by 3.2 ps at
   SS on a path that it had read at -2.8 ps (runs/release-1.1.rst); it now
   repairs setup 5 ps above zero on the extracted parasitics before the hold
-  repair, and on that run's top (slice-route-17) it resized one inverter and
-  setup passes by 14.0 ps. A round's second reading is still the only check
+  repair, and on that run's top (slice-route-17) and in release 1.1's clean
+  run setup passes by 14.1 ps. A round's second reading is still the only check
   that its rerouted nets did not cost setup again.
 - The partition's ECO route takes the clock tree's double-spacing rule off its
   68 clock nets while it routes, and puts it back after, since the router
@@ -224,10 +230,28 @@ only the top's clock tree, its chain order and the slice's hand-off views, so
 the partition that it builds is release 1.0's.
 
 Release 1.1 (the top's register tree built to its specification, the chains
-ordered after it, and slice views that a chip can route and time) is in the
-flow from commit 3ca6225 on. Its own clean `make signoff` has not run yet; the
-routed top of slice-route-16 and its checks (runs/slice-route-16.rst) are the
-figures so far.
+ordered after it, the setup repair after routing, and slice views that a
+chip can route and time) is commit 796c983. `make signoff`, run in a fresh
+clone of it with an empty build folder from 06:56 UTC on 2026-12-23, rebuilt
+all four levels and ended with exit status 0 after 4 h 58 min. Its four whole
+runs, each `signoff run signoff/NAME.toml --release`:
+
+| Level | Result | Setup, SS | Hold, FF | Power (estimate) |
+|---|---|---|---|---|
+| beq_part | SIGNOFF PASS, 29 passed | +19.2 ps | +20.2 ps | 30.42 mW |
+| beq_part_eco | SIGNOFF PASS, 30 passed | +19.2 ps | +21.4 ps | 30.44 mW |
+| beq_slice | SIGNOFF PASS, 30 passed | +14.1 ps | +5.3 ps | 249.91 mW |
+| beq_slice_eco | SIGNOFF PASS, 31 passed | +14.1 ps | +5.2 ps | 250.10 mW |
+
+Its own checks passed: scan shift, four-state, flat timing (both revisions,
+both modes, SS and FF), `targets-part` and `targets-slice` (with the spread
+and late-arrival targets reported as missed), the via-name check, the
+slice's view check within 2 ps at SS, TT and FF and its failing copy, the
+slice's LEF check, and the ECO budget; `make handoff` built 37
+files. The record, with a before-and-after table against release 1.0, is
+runs/release-1.1.rst. Commits after 796c983 change records and the README
+only. A first clean run at b1ba4a1 missed the top's setup by 3.2 ps and was
+stopped; that led to the setup repair after routing (same record).
 
 ## Using the repository
 

@@ -64,8 +64,8 @@ specification. The status column is filled in as the covering runs pass.
        in reset.
      - medium
      - A core reset stops pops and holds ``cfg_in_ready`` low, queued packets
-       and a presented response survive, and a status read is popped only
-       when its response is written.
+       and queued responses survive, and a status read is popped only when
+       its response is written.
      - ``+test=core_reset`` with a response waiting and ready low, with
        packets queued, and with a packet in the first cycle after release
      - passes on the RTL, after a fix: the packet FIFO took a push during a core reset although ``cfg_in_ready`` was low
@@ -168,8 +168,10 @@ change.
      - high
      - The decoder keeps a staged flag for each user, set by a weight low and
        cleared by a core reset. A weight high without it writes nothing and
-       is counted in status register 0x08. The loading bank must be rewritten
-       after a core reset.
+       is counted in status register 0x08. A core reset also makes bank 0
+       active, whichever bank was active before, so after it the weights that
+       vectors will use are written again into the loading bank and a swap
+       makes them active.
      - ``+test=split_write``: a core reset and a config reset between the
        halves, a high without a low, interleaved users, one low for several
        highs
@@ -235,11 +237,14 @@ tenth. Each row names the run that shows the fix, or says what is still open.
      - ``make view-check`` (fast view against the flat partition in a
        wrapper, within 2 ps), ``make view-check-bad``, ``make flat-timing``
      - fixed: flat timing of slice-route-5 passes in both modes, hold
-       +19.0 ps at SS and +5.1 ps at FF, and in the release run in both
-       modes and both revisions, hold +4.9 ps at FF. The shift-mode miss of
-       slice-route-4 came from the flat script, which read the SDC before
-       it let the clock through the clock gates, so the config ports'
-       reference register was taken with every gated register unclocked
+       +19.0 ps at SS and +5.1 ps at FF, and in release 1.0's release run in
+       both modes and both revisions, hold +4.9 ps at FF. In release 1.1's
+       clean run (release-1.1-run-2) it passes in both modes and both
+       revisions, hold +5.3 ps at FF (+5.2 ps in the ECO revision). The
+       shift-mode miss of slice-route-4 came from the flat script, which read
+       the SDC before it let the clock through the clock gates, so the config
+       ports' reference register was taken with every gated register
+       unclocked
    * - C3
      - Slew at the top: the mid-spine broadcast drove eight partitions from
        one net (357 ps), 31 replay clock pins read 92 ps at TT, and

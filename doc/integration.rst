@@ -95,7 +95,9 @@ Clocks
      - each clock port clocks its own chains
 
 Both clock ports are on the west edge at the spine. The slice balances its own
-tree, and the chip needs no phase relation between the two clocks.
+tree, and the chip needs no phase relation between the two clocks. Either
+clock may stop, held low, in functional operation, and packets and responses
+that cross to it wait until it runs again. A reset needs both clocks running.
 
 Port timing
 -----------
@@ -164,6 +166,9 @@ Resets.
 
    * - Item
      - Rule
+   * - Power-up
+     - both resets low together, for at least four ``cfg_clk`` cycles with
+       both clocks running
    * - Reset length
      - each reset low for at least four ``cfg_clk`` cycles, with both clocks
        running
@@ -179,8 +184,9 @@ Resets.
        reset port until after the fourth ``cfg_clk`` edge after release, so a
        packet is taken at the fifth edge at the earliest
    * - Weights after a core reset
-     - the loading bank is rewritten, both halves of every word that was in
-       progress, since a core reset discards the staged low halves
+     - a core reset discards every staged half and makes bank 0 active,
+       whichever bank was active before, so the weights that vectors will use
+       are written again into the loading bank and a swap makes them active
 
 Test mode and scan
 ------------------

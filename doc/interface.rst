@@ -169,8 +169,8 @@ A real product is forced to zero (muted) when its weight operand is below the
 weight threshold **and** its beam operand is below the beam threshold. In the
 ECO revision no product of user u is muted while bit u of the exact-product
 mask is set (see Packets). The sums are exact: no intermediate value can
-overflow (the largest magnitude of acc is 64 × 32,640 = 2,088,960, which fits
-23 bits).
+overflow (the largest magnitude of acc is 64 × 32,768 = 2,097,152, reached by
+acc\ :sub:`Q` when every operand is −128, which fits 23 bits).
 
 Magnitude
   The magnitude of an 8-bit component c is \|c\| as an unsigned number from 0
@@ -299,9 +299,10 @@ a bank. A weight word has the layout of ``beam_data``: the weight for beam
 weight-low packet carries beam 4·beat in bits 15:0 and beam 4·beat+1 in bits
 31:16, and a weight-high packet beams 4·beat+2 and 4·beat+3 likewise. The
 staged half belongs to the user, so one weight-low packet may serve several
-weight-high packets. A core reset discards every staged half, so the loading
-bank must be rewritten after a core reset, both halves of every word that was
-in progress.
+weight-high packets. A core reset discards every staged half and makes bank 0
+active, whichever bank was active before, so after a core reset the weights
+that vectors will use are written again into the loading bank and a swap makes
+them active.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -339,12 +340,22 @@ wrap around, and read as the value before any update in the same cycle.
    * - others
      - reserved, read as 0
 
+Registers 0x01 to 0x03 count an event at the edge after the one that samples
+its beat, so a status read that executes at edge x counts the beats sampled at
+edge x−2 or earlier.
+
 Ordering
 ~~~~~~~~
 
 Packets execute one at a time in the order taken. A status read waits, with the
 packets behind it, until the response channel has room, and is executed in the
 cycle that writes its response.
+
+With the decoder idle, a packet executes at the fourth ``core_clk`` edge after
+the ``cfg_clk`` edge that takes it, or at the fifth when that edge falls within
+the setup window of the first. A status response is presented from the third
+``cfg_clk`` edge after the ``core_clk`` edge that executes its read, or from
+the fourth when that edge falls within the setup window of the first.
 
 The packet path holds nine packets that have been taken but not executed
 (eight in the crossing FIFO and one at the decoder), and the response path
@@ -354,7 +365,8 @@ path is full.
 Which value a vector uses:
 
 - **Beam threshold.** The fraction is read once per vector, four edges after
-  its sixteenth beat. A vector uses the fraction held at that edge.
+  its sixteenth beat. A vector uses the last fraction that executes at or
+  before edge 3 after its sixteenth beat.
 - **Weight threshold, bank swap and exact-product mask.** These take effect
   only at a replay boundary, so every vector uses one value for all its beats.
   A value goes out with the next beat 0 that the ingress replays, or at once
@@ -379,10 +391,12 @@ Resets
 ------
 
 Either reset may assert at any time and must stay low for at least four
-cycles of ``cfg_clk`` with both clocks running. Each reset port drives a
-synchronizer in both clock domains. The synchronizer asserts at once and
-releases after two edges of its own clock, and two plain registers of the same
-clock follow it, so that the logic sees the reset only at a clock edge. Edge 1
+cycles of ``cfg_clk`` with both clocks running. At power-up both resets are
+low together, for at least four ``cfg_clk`` cycles with both clocks running.
+Each reset port drives a synchronizer in both clock domains. The synchronizer
+asserts at once and releases after two edges of its own clock, and two plain
+registers of the same clock follow it, so that the logic sees the reset only
+at a clock edge. Edge 1
 below is the first edge of the clock concerned after the port changes. The
 logic enters reset from edge 2, or from edge 3 when the port falls within the
 setup window of edge 1. It leaves reset after edge 4 when the port rises, or
@@ -403,8 +417,9 @@ Core reset alone (``core_rst_n`` low)
   - ``cfg_in_ready`` falls at edge 2 or 3 of ``cfg_clk`` after ``core_rst_n``
     falls, and stays low until after the fourth edge of ``cfg_clk`` following
     its release. Packets taken before it falls, and all packets already
-    queued, stay queued and execute after the release. A presented response
-    stays presented and is completed by the normal handshake.
+    queued, stay queued and execute after the release. Every response
+    already in the response path is delivered by the normal handshake, during
+    the reset and after it.
   - Beats are dropped from edge 2 or 3 of ``core_clk`` after ``core_rst_n``
     falls, while it is low, and at the first four edges after its release. A
     start beat at the fifth edge begins a vector.
@@ -420,7 +435,8 @@ Config reset alone (``cfg_rst_n`` low)
     edge 2 or 3 of ``cfg_clk`` after ``cfg_rst_n`` falls, and the presented
     response is lost. Packets taken before then and not yet executed are
     discarded, except that the decoder may still execute those that reached
-    it before the core side of the FIFO saw the reset. A packet that has
+    it before the core side of the FIFO saw the reset. A status read taken
+    before the reset gets no response after it. A packet that has
     already executed completes, including a swap, threshold or mask waiting
     for its boundary.
   - Weights, thresholds, row-scale factors, the exact-product mask, staged
@@ -439,8 +455,10 @@ Test mode
 
 With ``test_mode`` high the reset synchronizers pass the reset ports straight
 to their two plain registers, and the weight banks are held disabled (neither
-read nor written). A weight-high packet that executes while ``test_mode`` is high writes nothing,
-and the word at its address keeps its value. The packet is not retried when
+read nor written). While ``test_mode`` is high the estimates keep their
+timing, and their values are not specified. A weight-high packet that executes
+while ``test_mode`` is high writes nothing, and the word at its address keeps
+its value. The packet is not retried when
 ``test_mode`` falls, and other packets execute as in functional operation. The
 nine scan chains shift when ``scan_en`` is high. In functional operation both
 are held low.

@@ -536,12 +536,16 @@ The decoder executes the packet at the head of the FIFO and pops it in the same
 cycle, except a status read, which it pops only in the cycle in which it writes
 the response into the response FIFO.
 
-A packet taken at a ``cfg_clk`` edge can execute at the fourth ``core_clk``
-edge after it at the earliest, behind the two-flop pointer synchronizer and the
-FIFO's registered read word. It executes later while the packet ahead of it
-still holds the read word, while a held packet waits, or while a status read
-finds the response FIFO full. The ECO bench counts the first vector that sees a
-new mask from this figure, so a change to the synchronizer depth changes it.
+A packet taken at a ``cfg_clk`` edge passes the two-flop pointer synchronizer
+and the FIFO's registered read word, so with the decoder idle it executes at
+the fourth ``core_clk`` edge after that edge, or at the fifth when it is
+taken within the setup window of the first. Its status response is presented
+from the third or fourth ``cfg_clk`` edge after the read executes, as
+Tolentino-BEQ slice interface, Ordering gives. A packet executes later while
+the packet ahead of it still holds the read word, while a held packet waits,
+or while a status read finds the response FIFO full. The ECO bench counts the
+first vector that sees a new mask from this figure, so a change to the
+synchronizer depth changes it.
 
 A weight half, a row-scale factor and a beam threshold execute at once. A
 weight threshold, a bank swap or, in the ECO revision, an exact-product mask
@@ -585,10 +589,10 @@ its own domain's held reset. Each side stops pushing or popping in the cycle
 in which its held reset asserts, and stays still until both sides have been
 cleared, so no side moves against a pointer that the other has already cleared
 (R4). A core reset alone resets the decoder and the datapath and stops pops,
-but it leaves the FIFOs alone, so packets already taken and a response already
-presented survive it (R5). ``cfg_in_ready`` is the AND of the FIFO's not-full
-flag and the config domain's held views of both resets, so it changes only at
-a ``cfg_clk`` edge.
+but it leaves the FIFOs alone, so packets already taken and every response
+already in the response path survive it (R5). ``cfg_in_ready`` is the AND of
+the FIFO's not-full flag and the config domain's held views of both resets, so
+it changes only at a ``cfg_clk`` edge.
 
 A reset must last four cycles of ``cfg_clk`` with both clocks running, so that
 the registers it clears in both domains, the pointer synchronizers included,

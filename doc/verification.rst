@@ -358,10 +358,10 @@ The one partition survivor is ``~rst_q`` stuck at 1 in the partition's beat
 valid, as in the base revision. A beat in reset then reads the active bank and
 may copy the row-scale factors into the holding registers, but every register
 that passes a beat on is cleared by the same reset, and the last beat of the
-next vector copies the factors again before they are used. On the base
-revision's RTL the formal check above shows that it changes no output of the
-partition, with the step from the compared values to the estimates argued from
-the RTL. The check has not been run on the ECO revision's ``beq_part``.
+next vector copies the factors again before they are used. The formal check
+above shows in both revisions that it changes no output of the partition, with
+the step from the compared values to the estimates argued from the RTL. On the
+ECO revision's ``beq_part`` it runs in CI as ``make mutant-proof-eco``.
 
 The project's own checks
 ------------------------
@@ -431,17 +431,10 @@ The project's own checks
        updates the platform's sequential primitives with blocking
        assignments, so that a flop behind a clock buffer took its neighbour's
        new value, and its runs use two-state models of them with nonblocking
-       updates instead. The top took 4.4 minutes this way on a placed
-       development build, where the earlier four-state run of the whole
-       pattern took about 85 minutes on the routed top. That earlier run
-       passed on both placed levels, on the routed partition, and on the
-       routed top before and after its timing repair stage (8 chains of 234
-       or 235 flops in the partition, 8 core chains of about 2,250 flops with
-       eight lockup latches each and the 447-flop config chain at the top).
-       The present runs pass on both placed levels of a development build,
-       with the lockup latches at the top and with them moved to the
-       partition's chain ends, and on the routed partition with a lockup
-       latch at each chain's end. They are not yet run on the routed top.
+       updates instead. In release 1.1's clean run (release-1.1-run-2) they
+       pass on the routed netlists of both revisions, with 8 chains of 478
+       bits (480 in the ECO revision) in the partition, each ending in a
+       lockup latch, and 9 chains of 4,544 bits at the top.
        ``make scan-shift-bad`` shows the check failing on broken netlist
        copies, in every run, and with a broken partition inside the top.
    * - ``make flat-timing``
@@ -449,11 +442,11 @@ The project's own checks
        at the slow and the fast corner, with each level's extracted
        parasitics. The partition's port nets are joined into the top's
        parasitics first, because one SPEF per level leaves the boundary wires
-       out. On the routed levels setup passes in both modes at both corners,
-       and hold misses by up to 18.9 ps at SS and 19.7 ps at FF at the spine's
-       return registers, and by 6.2 ps inside partition 5 at FF, where the
-       partition alone has 7.7 ps. ``make flat-timing-bad`` shows it failing on
-       broken inputs.
+       out. In release 1.1's clean run (release-1.1-run-2) it passes in both
+       modes at SS and FF in both revisions, with func setup +14.1 ps at SS
+       and hold +5.3 ps at FF (+5.2 ps in the ECO revision), and shift setup
+       +706.8 ps and hold +5.3 ps. ``make flat-timing-bad`` shows it failing
+       on broken inputs.
    * - ``make targets-part``, ``targets-slice``
      - Utilization, channel widths, pin sides, orientation, SLVT share, clock
        insertion and skew, and the bench's latency and throughput, each

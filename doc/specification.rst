@@ -790,7 +790,9 @@ the partition pins. Each macro counts at 3 mW, read every cycle. The power
 workload runs with muting off (both thresholds at zero) and full-scale data,
 which is the worst legal activity and also the case of the exact-product mask.
 A sparse workload mutes most multiplies and would understate the current
-(R7).
+(R7). Power and drop are taken over the streaming part of the workload alone,
+from its first beat to its last, in which a beat enters every cycle, so the
+weight loading before the stream does not dilute the datapath's activity.
 
 The top is fed at the chip's bumps, at most one bump per rail every 50 um
 (Tolentino-BEQ slice integration notes, Bumps). Each bump is modelled as source

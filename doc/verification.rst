@@ -30,7 +30,9 @@ edge of their own clock.
      - 48 vectors back to back with muting off, full-scale data and a new tag
        on each vector (R2). Prints ``FIGURE cycles_per_vector`` (16) and
        ``FIGURE latency_cycles`` (33), and fails if the latency of any vector
-       differs.
+       differs. Prints ``FIGURE stream_first_ns`` and ``FIGURE
+       stream_last_ns``, the times at which the first and the last beat are
+       presented, which bound the sign-off's power window.
    * - ``sparse``
      - 40 vectors of beamspace-like data with the reference paper's thresholds
        (beam fraction 1/2, weight threshold 6 of 128), so that 88.6% of the

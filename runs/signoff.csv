@@ -1,6 +1,8 @@
 name,figure,value
 beq_part,bench_cycles_per_vector,16
 beq_part,bench_latency_cycles,33
+beq_part,bench_stream_first_ns,4254.44
+beq_part,bench_stream_last_ns,4977.73
 beq_part,cell_area_um2,3868.63
 beq_part,core_area_um2,12813.3
 beq_part,die_area_um2,13336.6
@@ -8,7 +10,7 @@ beq_part,excepted_endpoints,8
 beq_part,exceptions,5
 beq_part,hold_slack_ns,0.023857
 beq_part,period_ns,0.943
-beq_part,power_mw,30.4317
+beq_part,power_mw,41.9258
 beq_part,setup_slack_ns,0.02683
 beq_part,synth_cells,28017
 beq_part,timed_endpoints,8230

@@ -13,6 +13,12 @@ sdc = ["constraints/beq_part_shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# Power window: the streaming part of the workload run alone, from its first beat to its last, as the bench prints
+# them, so that the datapath runs at its sustained rate of one beat a cycle through the window
+[power]
+from_ns = "stream_first_ns"
+to_ns = "stream_last_ns"
+
 # One-cycle core resets at every edge of a replay pair, which only the partition's own ports can apply
 [[extra_bench]]
 top = "beq_part_reset_tb"

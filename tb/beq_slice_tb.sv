@@ -128,6 +128,8 @@ module beq_slice_tb;
   logic [31:0] case_expected [0:8191];
 
   // Figures of the workload
+  longint stream_first_ps = -1;
+  longint stream_last_ps = -1;
   longint first_estimate_edges [$];
   bit back_to_back_flags [$];
   longint latency_values [$];
@@ -213,6 +215,11 @@ module beq_slice_tb;
     if (beam_queue.size() > 0) begin
       entry = beam_queue[0];
       beam_queue.delete(0);
+    end
+    if (entry.valid) begin
+      if (stream_first_ps < 0)
+        stream_first_ps = $time;
+      stream_last_ps = $time;
     end
     beam_valid = entry.valid;
     beam_start = entry.start;
@@ -902,6 +909,9 @@ module beq_slice_tb;
     end
     $display("FIGURE cycles_per_vector %0d", spacing);
     $display("FIGURE latency_cycles %0d", latency);
+    // Times at which the first and the last beat of the stream are presented, which bound the power window
+    $display("FIGURE stream_first_ns %0.3f", real'(stream_first_ps) / 1000.0);
+    $display("FIGURE stream_last_ns %0.3f", real'(stream_last_ps) / 1000.0);
     if (spacing != 16)
       fail($sformatf("%0d cycles per vector, the specification's is 16", spacing));
     stimulus::registers(packet_queue);

@@ -17,6 +17,8 @@ beq_part,timed_endpoints,8230
 beq_part,wire_length_um,141627
 beq_part_eco,bench_cycles_per_vector,16
 beq_part_eco,bench_latency_cycles,33
+beq_part_eco,bench_stream_first_ns,4254.44
+beq_part_eco,bench_stream_last_ns,4977.73
 beq_part_eco,cell_area_um2,3875.71
 beq_part_eco,core_area_um2,12813.3
 beq_part_eco,die_area_um2,13336.6
@@ -24,7 +26,7 @@ beq_part_eco,excepted_endpoints,8
 beq_part_eco,exceptions,5
 beq_part_eco,hold_slack_ns,0.023867
 beq_part_eco,period_ns,0.943
-beq_part_eco,power_mw,30.4573
+beq_part_eco,power_mw,41.9406
 beq_part_eco,setup_slack_ns,0.026818
 beq_part_eco,synth_cells,28025
 beq_part_eco,timed_endpoints,8238

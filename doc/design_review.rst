@@ -87,7 +87,7 @@ specification. The status column is filled in as the covering runs pass.
        sustained run with sparse data exercises muting.
      - the workload run, and the power and IR sign-off runs at both levels
        in both revisions
-     - partition: 30.3 mW and 0.68% drop on the unmuted workload at sign-off; slice: 249.5 mW and 0.70% at sign-off (estimates)
+     - closed: over the unmuted workload's stream, partition 41.93 mW and 0.70% drop against 1.0%, slice 344.40 mW and 0.91% against 2.0%, both revisions alike, in stream-power-1's sign-off runs (estimates)
    * - R8
      - A one-cycle running maximum (a magnitude and four compare-and-select
        levels) takes about 1.27 ns at the slow corner, against 913 ps.
@@ -107,7 +107,7 @@ specification. The status column is filled in as the covering runs pass.
        still missed, the split between the levels is reconsidered, never the
        3% total.
      - the top's IR estimate at the floorplan and its IR check at sign-off
-     - closed: 0.70% on VSS and 0.56% on VDD at the slice's sign-off run against 2.0% (estimates), 1.22% at the floorplan
+     - closed: 0.91% on VSS and 0.87% on VDD at the streaming power in stream-power-1's sign-off run against 2.0% (estimates), 1.22% at the floorplan
    * - R10
      - Four 23x16 row-scale multipliers need about 9,100 cells against 3,500
        budgeted, and one stage misses the period at about 1.1 ns.

@@ -472,6 +472,19 @@ typical-only Liberty, so it is an estimate.
      - as release-1.1-run-2
      - spread 108.4 ps, late arrivals 40.5 ps, skew beyond the partitions'
        range 32.9 / 14.4 ps; not signed off; see release-1.1.rst
+   * - stream-power-1
+     - both levels and both revisions rebuilt to GDS at 44b8eb3 (release
+       1.1's RTL and scripts); whole sign-off with ``--release`` and the
+       power window on the workload's stream
+     - 0 (+14.1 top, +19.2 partition, +14.1 ECO top)
+     - 0
+     - 0 (+5.3 at FF top, +20.2 partition, +5.2 ECO top)
+     - 0
+     - 0 router, deck PASS at every level
+     - as release-1.1-run-2
+     - SIGNOFF PASS at beq_part, beq_part_eco, beq_slice and beq_slice_eco;
+       power over the stream 41.93 mW partition, 344.40 mW slice, drop
+       0.70% and 0.91%; see stream-power.rst
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. The records below explain the runs that decided something.
@@ -512,3 +525,5 @@ parentheses. The records below explain the runs that decided something.
   top with the new stage (slice-route-17) and its checks, where the routed
   clock spread comes from, the third build of the tree (slice-route-18), and
   release 1.1's clean run (release-1.1-run-2) against release 1.0.
+- stream-power.rst: power and static drop over the workload's stream alone,
+  at both levels and in both revisions (stream-power-1).

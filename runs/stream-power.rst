@@ -43,7 +43,9 @@ input of these stages. The sign-off runs ran from this repository's checkout
 on that build: first ``signoff run signoff/NAME.toml --only bench,power,ir
 --record`` at each level, which renewed the level's power and stream figures
 in runs/signoff.csv, then the whole run, ``signoff run signoff/NAME.toml
---release``, whose record check compares with the renewed file.
+--release``, whose record check compares with the renewed file. The whole
+runs ended at 21:36 (beq_part), 22:06 (beq_part_eco), 22:51 (beq_slice) and
+23:11 (beq_slice_eco), and each record check passed.
 
 Results
 -------
@@ -77,7 +79,7 @@ Results
        ``clock_trunk_0_buffer`` (1.6, 165.2 um)
      - 249.91 mW, 0.86%
    * - beq_slice_eco
-     - ECO_RESULT
+     - SIGNOFF PASS, 31 passed; setup +14.1 ps SS, hold +5.2 ps FF
      - 344.52 mW, each partition at the 41.94 mW of its own run
      - 0.87% (6.11 mV) / 0.91% (6.37 mV) (2.0%)
      - as beq_slice

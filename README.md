@@ -38,7 +38,11 @@ run's own: the top's register tree built before the tree builder, the chains
 ordered after it, and the repair stage after routing (runs/release-1.1.rst;
 the same top as slice-route-17 to within 0.2 ps). The ECO revision's top is
 the patch of the exact-product mask on it with the ECO partition's views.
-Release 1.0's figures are in runs/release-1.0.rst.
+Power and static drop, and the sign-off rows, name stream-power-1
+(runs/stream-power.rst): the whole sign-off runs of all four levels, with
+`--release`, with power and drop taken over the workload's stream alone, on
+layouts rebuilt from release 1.1's RTL and scripts, which repeat the release
+run's timing. Release 1.0's figures are in runs/release-1.0.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,22 +54,22 @@ Release 1.0's figures are in runs/release-1.0.rst.
 | Coverage, lines and branches | 90% each | 100% and 100% at both levels | `make function-slice`, `function-part` |
 | Partition cells at synthesis | about 26,000 | 28,017 and 4 banks | release |
 | Top cells at synthesis | about 13,000 | 11,291 | release |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, record check passes against runs/signoff.csv | release |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, record check passes against runs/signoff.csv | stream-power-1, release |
 | Partition outline and utilization | about 1:2, 52% | 82.188 x 162.270 um (13,337 um2), 52.5% | part-route-5 (the same outline in every later run) |
 | Partition setup, SS, 5% OCV | no negative slack | +19.2 ps | release |
 | Partition hold, FF | no negative slack | +20.2 ps | release |
-| Partition static IR drop | 1.0% of the 3% | 0.70% (estimate) | part-route-6 and the second clean run, sign-off; passes in release |
-| Partition power, unmuted workload | reported | 30.42 mW (estimate) | release |
+| Partition static IR drop, at the streaming power | 1.0% of the 3% | 0.70% VDD, 0.66% VSS (estimate), in both revisions | stream-power-1 |
+| Partition power, unmuted workload's stream | reported | 41.93 mW, 41.94 mW in the ECO revision (estimate; 30.42 mW averaged over the whole run in release) | stream-power-1 |
 | Partition view against flat timing | no optimism for hold | fast arcs within 0.2 ps | `make view-check`, part-route-5 |
 | SLVT share | at most 28% at each level | 0.3% partition, 0% top | `make targets-part`, `targets-slice` |
 | Slice outline | fixed by the partitions, channels at most 10 um | 335.340 x 339.930 um (113,992 um2), channels 2.196 um | release |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes against runs/signoff.csv (rows from slice-route-16) | release |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes against runs/signoff.csv | stream-power-1, release |
 | Top setup and hold, every mode and corner | no negative slack | setup +14.1 ps at SS, hold +5.3 ps at FF (release 1.0: +23.4, +4.9) | release |
 | Top slew | 320 ps data, 60 ps clock at TT | both pass; worst clock pin 36.2 ps (40.6 in release 1.0, 81.4 in slice-route-5) | release |
 | Top equivalence to the synthesized netlist and the RTL | proved | equiv and rtl pass (release); in slice-leaves-1 rtl settled 55 of 11,654 compare points by 20,000 random cycles | release, slice-leaves-1 |
 | Top DRC, V7 markers at the spine edges among them | none | PASS on 232 of the die's 1,156 windows, was 656 V7 markers | release |
-| Top static IR drop | 2.0% of the 3% | 0.86% (estimate) in both revisions (1.07% in release 1.0) | release |
-| Slice power, unmuted workload | reported | 249.91 mW, with each partition at the 30.42 mW of its own run (estimate; 250.97 mW in release 1.0) | release |
+| Top static IR drop, at the streaming power | 2.0% of the 3% | 0.87% VDD, 0.91% VSS (estimate), in both revisions (0.86% over the whole run in release) | stream-power-1 |
+| Slice power, unmuted workload's stream | reported | 344.40 mW, 344.52 mW in the ECO revision, with each partition at the power of its own run (estimate; 249.91 mW averaged over the whole run in release) | stream-power-1 |
 | Flat timing across both levels | no negative slack | PASS in both modes at SS and FF: func setup +14.1 ps at SS, hold +5.3 ps at FF; shift setup +706.8 ps, hold +5.3 ps | `make flat-timing`, release |
 | Scan shift, routed netlists | every chain flushes | PASS: 8 chains in the partition, 9 chains of 4,544 bits at the top | `make scan-shift-part`, `scan-shift-slice`, release |
 | Four-state, routed netlists | no unknown control output after reset | PASS at both levels, in both revisions | `make fourstate-netlist`, release |
@@ -78,9 +82,9 @@ Release 1.0's figures are in runs/release-1.0.rst.
 | Surviving partition mutant | a better test, or shown equivalent | shown equivalent on the partition alone (bounded 48 cycles, then proved), in both revisions | `make mutant-proof`, `mutant-proof-eco`, in CI |
 | ECO revision: bench, coverage, mutants | as the base | 12 of 12 runs, 100% / 100%, 30/30 and 20/20 (slice); 10 of 10, 30/30 and 19/20 (partition) | `make function-slice-eco`, `function-part-eco` |
 | ECO partition: cells added, moved or resized | at most 150 | 64 added, none moved or resized | `make eco-budget`, release |
-| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes; setup +19.2 ps at SS, hold +21.4 ps at FF, 30.44 mW (estimate) | release |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, record check passes; setup +19.2 ps at SS, hold +21.4 ps at FF, 41.94 mW over the stream (estimate) | stream-power-1, release |
 | ECO top: cells added, moved or resized | at most 50 | 29 added, 5 removed, none moved or resized | `make eco-budget`, release |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record check passes; setup +14.1 ps at SS, hold +5.2 ps at FF, 250.10 mW (estimate) | release |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record check passes; setup +14.1 ps at SS, hold +5.2 ps at FF, 344.52 mW over the stream (estimate) | stream-power-1, release |
 | ECO revision, flat timing, scan shift, four-state | as the base | PASS: flat timing in both modes (func setup +14.1 ps at SS, hold +5.2 ps at FF), 8 partition chains and 9 top chains of 4,544 bits flushed, four-state at both levels | release |
 
 ## Status
@@ -159,13 +163,13 @@ Missed targets and known weaknesses:
   one never applied.
 - The partition views carry no power figure, so the slice's power adds each
   partition's own run.
-- The sign-off's power and drop take the bench's activity over the whole run,
-  in which vectors stream for 768 of about 5,450 cycles; the rest loads
-  weights. Streaming power per partition was estimated by scaling at 40 to
-  55 mW against the 30.42 mW signed off, and the top's drop at streaming power
-  was not run (runs/part-route.rst, Static drop in the flow's report and at
-  sign-off). The partition's worst drop point is the open rail end beside a
-  west bank's clock buffer, 0.70% against 1.0%.
+- The sign-off's power and drop take the workload's stream alone, 48 vectors
+  back to back from the first beat to the last (723 ns). The workload loads
+  every weight before its stream, so weight loading while vectors stream is
+  in no power window. The activity comes from a run without cell delays, so
+  glitch power is left out. The partition's worst drop point is the open
+  rail end beside a west bank's clock buffer, 0.70% against 1.0%
+  (runs/stream-power.rst).
 - The top's detailed route took hours once fewer than 100 violations were
   left (slice-route-8: 3 h 23 min, 59 left), because the supply via stacks'
   M6 pads stood in the middle of the spine at every strap column. The grid
@@ -249,8 +253,11 @@ and late-arrival targets reported as missed), the via-name check, the
 slice's view check within 2 ps at SS, TT and FF and its failing copy, the
 slice's LEF check, and the ECO budget; `make handoff` built 37
 files. The record, with a before-and-after table against release 1.0, is
-runs/release-1.1.rst. Commits after 796c983 change records and the README
-only. A first clean run at b1ba4a1 missed the top's setup by 3.2 ps and was
+runs/release-1.1.rst. Both release tables give power averaged over the
+whole workload run. Commits after 796c983 change records, documents, the
+bench's printed figures and the sign-off's power window, none of them an
+input of a layout stage; stream-power-1 signs off all four levels with that
+window. A first clean run at b1ba4a1 missed the top's setup by 3.2 ps and was
 stopped; that led to the setup repair after routing (same record).
 
 ## Using the repository
